@@ -1,7 +1,7 @@
 # clock tree, routing and final views, after place.odb
 
 # a fixed thread count, so that runs repeat exactly
-export BACKEND_THREADS ?= 4
+export BACKEND_THREADS ?= 8
 OPENROAD_BACKEND = openroad -no_init -exit -threads $(BACKEND_THREADS)
 run_backend = $(OPENROAD_BACKEND) flow/scripts/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1 || (tail -n 20 $(LOG_DIR)/$(2).log; exit 1)
 BACKEND_SCRIPTS = flow/scripts/corners.tcl $(FUNC_SDC) flow/config.mk flow/backend.mk
@@ -22,7 +22,7 @@ export CTS_BUFFER ?= BUFx12_ASAP7_75t_SL
 export CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP ?= 20
 export CLOCK_SKEW_TARGET ?= 40
-export CLOCK_MACRO_ADVANCE ?= 25
+export CLOCK_MACRO_ADVANCE ?= 20
 export HOLD_MARGIN ?= 10
 
 # routing

@@ -345,16 +345,16 @@ foreach pin [concat [all_registers -clock_pins] [get_pins -of_objects [get_cells
   }
 }
 
-# the trunk runs double width and double spacing on M4 to M7
+# the trunk runs at double spacing on M4 to M7. Double width is not an ASAP7 width: the
+# layers' width tables allow 0.024 or 0.12 um on M4 and M5 and 0.032 or 0.16 um on M6 and
+# M7, and 2x wires left 112 rect-only markers at their vias. The trunk meets its budget at
+# the minimum width, so the wider legal width and its four tracks are not taken.
 set tech [ord::get_db_tech]
-set widths {}
 set spacings {}
 foreach name {M4 M5 M6 M7} {
-  set layer [$tech findLayer $name]
-  lappend widths $name [expr {2.0 * [$layer getWidth] / $dbu}]
-  lappend spacings $name [expr {2.0 * [$layer getSpacing] / $dbu}]
+  lappend spacings $name [expr {2.0 * [[$tech findLayer $name] getSpacing] / $dbu}]
 }
-create_ndr -name clock_trunk -width $widths -spacing $spacings
+create_ndr -name clock_trunk -spacing $spacings
 foreach net $trunk_nets {
   assign_ndr -ndr clock_trunk -net [$net getName]
 }

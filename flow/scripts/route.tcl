@@ -27,12 +27,9 @@ if {$::env(ROUTE_STEP) eq "global"} {
   load_stage $::env(ROUTE_INPUT)
   detailed_route -output_drc $build/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
-  # asap7 has no antenna rules and no diode, so a violation here would need jumpers
-  if {[check_antennas]} {
-    repair_antennas -jumper_only
-    detailed_route -output_drc $build/route_drc.rpt -verbose 1
-    check_antennas
-  }
+  # the asap7 technology LEF states no antenna rules and the kit has no diode, so there is
+  # nothing to repair; the check stays to show it
+  check_antennas
   puts "stage detailed route: [expr {[clock seconds] - $start}] s"
   write_db $build/route.odb
 
