@@ -82,8 +82,17 @@ $(BUILD_DIR)/place.def: $(BUILD_DIR)/place.odb
 placed-picture: $(BUILD_DIR)/place.def flow/scripts/unit_picture.py
 	python3 flow/scripts/unit_picture.py --def $< --lef $(LEF_FILES) --output runs/placed.png
 
+# feed points of the ir check under the chip's bump pads, from the grid's straps
+.PHONY: bump-sources
+$(BUILD_DIR)/pdn.def: $(BUILD_DIR)/pdn.odb
+	echo 'read_db $<; write_def $@' | $(OPENROAD) > $(LOG_DIR)/pdn_def.log 2>&1 || (tail -n 20 $(LOG_DIR)/pdn_def.log; exit 1)
+
+bump-sources: $(BUILD_DIR)/pdn.def scripts/bump_sources.py
+	python3 scripts/bump_sources.py --def $< --output signoff/mld.sources.toml
+
 include flow/backend.mk
 include flow/checks.mk
+include flow/views.mk
 
 # continuous integration: the bench on the rtl, then the flow through placement with its
 # own checks and the sign-off tool's early constraint checks on the placed database

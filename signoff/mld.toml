@@ -1,4 +1,4 @@
-include = "signoff/mld.limits.toml"
+include = ["signoff/mld.limits.toml", "signoff/mld.sources.toml"]
 design = "design.json"
 patience = 3
 
