@@ -91,6 +91,7 @@ bump-sources: $(BUILD_DIR)/pdn.def scripts/bump_sources.py
 	python3 scripts/bump_sources.py --def $< --output signoff/mld.sources.toml
 
 include flow/backend.mk
+include flow/finish.mk
 include flow/checks.mk
 include flow/views.mk
 

@@ -302,11 +302,13 @@ and the output port registers, lie about 300 um of Manhattan distance away. The
 insertion delay of at most 350 ps is shared out as at most 170 ps for a trunk from
 the corner to a grid of tap points, at most 150 ps below the taps, and 30 ps of
 margin. The trunk is an H-tree of large buffers on M6 and M7 under a rule of double
-width and double spacing, with SLVT buffers where the budget needs them, and each
+spacing, with SLVT buffers where the budget needs them, and each
 clock gate stands at the taps of the regions that hold its registers. The macros'
 clock pins are taken from the register tree, not from a tree of their own. Skew is at
 most 80 ps over every sink, and the registers of both stream ports lie within 30 ps of
 the mean arrival, because sign-off allows port registers 44 ps at this period.
+Twice the minimum width is not a width that ASAP7's M4 to M7 width tables allow, and
+the next legal width takes four tracks, so the trunk keeps the minimum width.
 
 Power grid
 ----------
@@ -316,3 +318,7 @@ are the supply pins. The chip's bumps stand every 50 um in each direction on M9,
 the M9 strap pitch of 10.8 um puts at least one strap of each rail under every 16 um
 pad. The static drop limit is 3% of the supply on each rail. The straps are sized for
 at most 2.5%, leaving 0.5% for the chip's own grid, since the drops of the levels add.
+The block does not know where the chip's bump array will fall, so the IR analysis
+takes a grid centred on the die, with a row of bumps at mid-height and each rail's
+columns 25 um from the other rail's. That gives 12 bumps a rail, and the analysis feeds
+each rail at three points on every strap of that rail under each of its pads.

@@ -28,25 +28,15 @@ export HOLD_MARGIN ?= 10
 # routing
 export ROUTING_LAYER_ADJUSTMENT ?= 0.25
 
-# final views
-export FILL_CELLS ?= FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-KIT_GDS = $(foreach vt,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
-LAYER_MAP = $(PLATFORM_DIR)/KLayout/asap7.lyt
-PYTHON_EXE ?= python3
-
-.PHONY: cts grt route final gds picture
+.PHONY: cts grt route
 
 cts: $(BUILD_DIR)/cts.odb
 grt: $(BUILD_DIR)/grt.odb
 route: $(BUILD_DIR)/route.odb
-final: $(BUILD_DIR)/final.odb
-gds: $(BUILD_DIR)/final.gds
-picture: $(BUILD_DIR)/layout.png
 
 $(eval $(call inputs,cts,flow/scripts/cts.tcl $(BACKEND_SCRIPTS)))
 $(eval $(call inputs,grt,flow/scripts/route.tcl $(BACKEND_SCRIPTS)))
 $(eval $(call inputs,route,flow/scripts/route.tcl $(BACKEND_SCRIPTS)))
-$(eval $(call inputs,final,flow/scripts/final.tcl $(BACKEND_SCRIPTS)))
 
 $(BUILD_DIR)/cts.odb: $(CTS_INPUT) $(BUILD_DIR)/cts.inputs
 	$(call run_backend,cts,cts)
@@ -56,16 +46,3 @@ $(BUILD_DIR)/grt.odb: $(BUILD_DIR)/cts.odb $(BUILD_DIR)/grt.inputs
 
 $(BUILD_DIR)/route.odb: $(BUILD_DIR)/grt.odb $(BUILD_DIR)/route.inputs
 	ROUTE_STEP=detailed ROUTE_INPUT=$< $(call run_backend,route,route)
-
-$(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(BUILD_DIR)/route.odb $(BUILD_DIR)/final.inputs
-	FINAL_INPUT=$< $(call run_backend,final,final)
-
-# the fakerams have no layout in the kit and stay empty
-$(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/scripts/gds.py $(LAYER_MAP)
-	$(PYTHON_EXE) flow/scripts/gds.py --def $< --top $(DESIGN) --tech $(LAYER_MAP) \
-	  --lef $(TECH_LEF) $(LEF_FILES) --gds $(KIT_GDS) --allow-empty 'fake(ram|regfile).*' \
-	  --output $@ > $(LOG_DIR)/gds.log 2>&1 || (tail -n 20 $(LOG_DIR)/gds.log; exit 1)
-	tail -n 1 $(LOG_DIR)/gds.log
-
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/scripts/picture.py
-	$(PYTHON_EXE) flow/scripts/picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --output $@

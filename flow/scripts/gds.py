@@ -50,11 +50,11 @@ for cell in stream.each_cell():
         errors += 1
 
 # every via of the routed nets must be in the stream; a via that the reader could not find
-# in the LEFs is dropped with only a warning
+# in the LEFs is dropped with only a warning. The router's patches (RECT) are not vias.
 expected = {}
 with open(arguments.def_file) as text:
     section = text.read().split("\nNETS ", 1)[-1].split("\nEND NETS", 1)[0]
-for name in re.findall(r"\)\s+(?!NEW\b)([A-Za-z_][\w\[\]\.]*)", section):
+for name in re.findall(r"\)\s+(?!(?:NEW|RECT|VIRTUAL|MASK)\b)([A-Za-z_][\w\[\]\.]*)", section):
     expected[name] = expected.get(name, 0) + 1
 found = {}
 for instance in stream.top_cell().each_inst():
