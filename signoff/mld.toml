@@ -44,22 +44,22 @@ workload = "test=workload"
 # clock domain crossings of the register interface
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_apb.req"]
+from = ["u_apb.req_reg"]
 reason = "the APB request enters the clk domain through a two-register synchronizer"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_apb.req_addr", "u_apb.req_write", "u_apb.req_wdata"]
+from = ["u_apb.req_addr[*]_reg", "u_apb.req_write_reg", "u_apb.req_wdata[*]_reg"]
 reason = "address, direction and write data stand still in pclk registers while the request is up, and are taken when the synchronized request rises"
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_regs.ack", "u_regs.irq_level"]
+from = ["u_regs.ack_reg", "u_regs.irq_level_reg"]
 reason = "the acknowledge and the interrupt level enter the pclk domain through two-register synchronizers"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.ack_err", "u_regs.ack_rdata"]
+from = ["u_regs.ack_err_reg", "u_regs.ack_rdata[*]_reg"]
 reason = "the error flag and read data stand still in clk registers while the acknowledge is up, and are taken when the synchronized acknowledge rises"
 
 # ports that the logic does not read

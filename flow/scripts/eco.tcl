@@ -71,8 +71,17 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "eco: $changed nets to route again"
+puts "eco: $changed nets changed or marked"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
+
+# the router does not take up the wires that a database already has: with them in place
+# it saw 675,593 markers at 40% of its first pass. Every signal and clock net is routed
+# again on its guides, which the incremental global route renewed where nets changed.
+foreach net [$block getNets] {
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 detailed_route -output_drc $build/eco_drc.rpt -verbose 1
 check_antennas
