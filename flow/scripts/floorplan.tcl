@@ -82,11 +82,14 @@ if {[llength $line_buffers] != 2 || [llength $reorder] != 1 || [llength $banks] 
   error "expected two fakeram7_256x32, one fakeregfile_128x64, four fakeram_256x128 and one fakeram7_128x64"
 }
 
-# line buffers stacked at the northwest corner, pins east
-set y $core_height
+# line buffers stacked at the northwest corner, pins east. Abutted, the lowest pin of the
+# upper macro left the router a spacing marker against the lower one's obstruction, so
+# the two halos stand between them, rounded up to whole pairs of rows.
+set gap [expr {0.54 * ceil(2 * $::env(MACRO_HALO) / 0.54)}]
+set y [expr {$core_height + $gap}]
 foreach inst $line_buffers {
   lassign [macro_size $inst] width height
-  set y [expr {$y - $height}]
+  set y [expr {$y - $gap - $height}]
   place_at $inst 0 $y MY
 }
 set line_buffer_bottom $y
