@@ -94,6 +94,7 @@ include flow/backend.mk
 include flow/finish.mk
 include flow/checks.mk
 include flow/views.mk
+include flow/signoff.mk
 
 # continuous integration: the bench on the rtl, then the flow through placement with its
 # own checks and the sign-off tool's early constraint checks on the placed database

@@ -3,7 +3,7 @@ CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -no_init -exit -threads $(CHECK_THREADS)
 FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 
-.PHONY: scan-shift scan-shift-fails reset-x reset-x-fails clock-report clock-report-fails
+.PHONY: scan-shift scan-shift-fails reset-x reset-x-fails clock-report clock-report-fails loop-slack loop-slack-fails
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -61,3 +61,28 @@ clock-report: $(DB) scripts/clock_report.tcl $(FUNC_SDC) | $(CHECKS_DIR)
 clock-report-fails: $(BUILD_DIR)/place.odb scripts/clock_report.tcl $(FUNC_SDC) | $(CHECKS_DIR)
 	! $(call clock_session,$(BUILD_DIR)/place.odb,slow,$(LIB_FILES),,$(CHECKS_DIR)/clock_no_tree.log)
 	grep 'clock_report: FAIL slow clock tree not built' $(CHECKS_DIR)/clock_no_tree.log
+
+# accumulate loop at the slow corner, on the final database and the sign-off extraction.
+# Before those exist, an empty LOOP_SPEF estimates from placement and LOOP_CLOCK_TREE=0
+# keeps the clocks ideal for a database without a tree. The result line says which.
+SIGNOFF_DIR ?= build/signoff
+LOOP_DB ?= $(BUILD_DIR)/final.odb
+LOOP_SPEF ?= $(SIGNOFF_DIR)/parasitics/SS.spef
+LOOP_CLOCK_TREE ?= 1
+loop_session = LOOP_DB=$(1) LOOP_SDC=$(2) LOOP_SPEF=$(3) LOOP_LIBS="$(LIB_FILES) $(MACRO_LIB_FILES)" \
+  LOOP_CLOCK_TREE=$(LOOP_CLOCK_TREE) $(CHECK_OPENROAD) scripts/loop_slack.tcl > $(4) 2>&1
+
+loop-slack: scripts/loop_slack.tcl $(FUNC_SDC) | $(CHECKS_DIR)
+	status=0; \
+	$(call loop_session,$(LOOP_DB),$(FUNC_SDC),$(LOOP_SPEF),$(CHECKS_DIR)/loop_slack.log) || status=1; \
+	grep '^loop_slack:' $(CHECKS_DIR)/loop_slack.log || status=1; \
+	exit $$status
+
+# the loop must fail with the core clock at a quarter of its period, and without its extraction
+loop-slack-fails: scripts/loop_slack.tcl $(FUNC_SDC) | $(CHECKS_DIR)
+	sed '/create_clock -name clk /s/-period [0-9.]*/-period 222.222/' $(FUNC_SDC) > $(CHECKS_DIR)/loop_quarter_period.sdc
+	grep -q 'create_clock -name clk -period 222.222' $(CHECKS_DIR)/loop_quarter_period.sdc
+	! $(call loop_session,$(LOOP_DB),$(CHECKS_DIR)/loop_quarter_period.sdc,$(LOOP_SPEF),$(CHECKS_DIR)/loop_quarter_period.log)
+	grep -E 'loop_slack: FAIL SS worst setup slack -[0-9.]+ ps is negative' $(CHECKS_DIR)/loop_quarter_period.log
+	! $(call loop_session,$(LOOP_DB),$(FUNC_SDC),$(CHECKS_DIR)/missing.spef,$(CHECKS_DIR)/loop_no_spef.log)
+	grep 'loop_slack: FAIL $(CHECKS_DIR)/missing.spef not found' $(CHECKS_DIR)/loop_no_spef.log

@@ -73,10 +73,14 @@ if {$direct_sinks > 0} {
   lappend failures "clock tree not built, $direct_sinks clock pins on the clk port net"
 }
 
-# insertion and skew over all sinks, late rising arrival with derates
+# insertion and skew over the registers and macros, late rising arrival with derates.
+# A clock gate's clock pin is a node of the tree, not a sink, and is only counted.
 set arrivals {}
 set unreached 0
 foreach pin $sinks {
+  if {[string match ICG* [get_property [get_cells -of_objects $pin] ref_name]]} {
+    continue
+  }
   set arrival [get_property $pin arrival_max_rise]
   if {![string is double -strict $arrival] || abs($arrival) > 1e6} {
     incr unreached

@@ -1,0 +1,40 @@
+# full sign-off: every stage to gds, the sign-off command, then the project's own checks
+# on the final database and netlist
+
+SIGNOFF_CHECKS = $(SIGNOFF_DIR)/checks
+SIGNOFF_STEPS = $(SIGNOFF_DIR)/steps
+SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(foreach step,scan_shift reset_x clock_report loop_slack views_check,$(SIGNOFF_STEPS)/$(step).log)
+SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)
+
+# a step's output goes to the screen and its log, and the log ends with its exit status,
+# so that one failing step does not stop the others. The folder is made on the same line
+# because make -n runs the lines that call make.
+logged = mkdir -p $(dir $(2)) && { $(1); echo "exit $$?"; } 2>&1 | tee $(2)
+
+.PHONY: signoff
+signoff: synth floorplan pdn place cts grt route eco final gds views $(BUILD_DIR)/pdn.def
+	mkdir -p $(SIGNOFF_STEPS)
+	python3 scripts/bump_sources.py --def $(BUILD_DIR)/pdn.def --output $(SIGNOFF_STEPS)/sources.toml
+	cmp $(SIGNOFF_STEPS)/sources.toml signoff/mld.sources.toml
+	$(call logged,$(SIGNOFF) --out $(SIGNOFF_DIR) -j 4,$(LOG_DIR)/signoff.log)
+
+# the run empties its folder first, so the checks write there after it
+	$(call logged,$(MAKE) scan-shift CHECKS_DIR=$(SIGNOFF_CHECKS) SCAN_DB=$(BUILD_DIR)/final.odb,$(SIGNOFF_STEPS)/scan_shift.log)
+	$(call logged,$(MAKE) reset-x CHECKS_DIR=$(SIGNOFF_CHECKS) RESET_NETLIST=$(BUILD_DIR)/final.v,$(SIGNOFF_STEPS)/reset_x.log)
+	$(call logged,$(MAKE) clock-report CHECKS_DIR=$(SIGNOFF_CHECKS) DB=$(BUILD_DIR)/final.odb \
+	  CLOCK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/FF.spef,$(SIGNOFF_STEPS)/clock_report.log)
+	$(call logged,$(MAKE) loop-slack CHECKS_DIR=$(SIGNOFF_CHECKS) LOOP_DB=$(BUILD_DIR)/final.odb \
+	  LOOP_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef LOOP_CLOCK_TREE=1,$(SIGNOFF_STEPS)/loop_slack.log)
+	$(call logged,$(MAKE) views-check,$(SIGNOFF_STEPS)/views_check.log)
+
+# verdicts, with sign-off itself at PASS or OPEN (open items stand in signoff/pending)
+	status=0; \
+	{ \
+	  for log in $(SIGNOFF_LOGS); do \
+	    grep -a -E '$(SIGNOFF_VERDICTS)' $$log || { echo "$$log: no verdict line"; status=1; }; \
+	    tail -n 1 $$log | grep -qx 'exit 0' || { echo "$$log: $$(tail -n 1 $$log)"; status=1; }; \
+	  done; \
+	  grep -qE '^SIGNOFF (PASS|OPEN)( |$$)' $(LOG_DIR)/signoff.log || { echo "sign-off verdict is not PASS or OPEN"; status=1; }; \
+	} > $(SIGNOFF_DIR)/summary.txt; \
+	cat $(SIGNOFF_DIR)/summary.txt; \
+	exit $$status
