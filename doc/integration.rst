@@ -75,3 +75,48 @@ The block's supplies are ``VDD`` and ``VSS`` on M9 straps at a pitch of 10.8 um.
 chip feeds them from bumps every 50 um, and the block's own static drop is held to
 2.5% of the supply, leaving 0.5% of the 3% limit to the chip's grid. M8 and M9 carry
 power only, and signals stay on M1 to M7.
+
+In shift mode ``scan_en`` is timed against both clocks, and the block repairs hold on
+its paths to the ``clk`` registers for an enable that changes on a ``pclk`` edge. The
+IR analysis takes the chip's bumps on a grid centred on the block (``doc/spec.rst``,
+Power grid). A bump array that falls otherwise changes the drop and must be analysed
+at the chip level.
+
+Hand-off views
+--------------
+
+``make views`` writes the views into ``build/mld/views`` from the final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - note
+   * - layout
+     - ``mld.gds``
+     - cells as instances, the SRAM macros empty (the kit has no layout for them)
+   * - abstract
+     - ``mld.lef``
+     - pins on M4 and M5, supplies on the M9 straps, M1 to M9 obstructed
+   * - timing
+     - ``mld_SS.lib``, ``mld_FF.lib``
+     - one corner per file, written with the clock ports driven ideally and without
+       derates, so that the chip applies its own
+   * - netlist
+     - ``mld.v``
+     - without fill and tap cells, no supply ports
+   * - parasitics
+     - ``mld.spef``
+     - one extraction serves both corners, since the kit has one set of rules
+   * - constraints
+     - ``mld_func.sdc``, ``mld_shift.sdc``
+     - the block's own, read with ``clock_tree_built`` set to 1
+
+The constraints source the sign-off tool's ``sdc.tcl`` for the mean register arrival
+from which the port budgets count. Read at the chip level they count the budgets from
+the block's registers as the chip's netlist places them. The timing models give
+``scan_en`` an arc for the shift mode, so the chip must hold it at 0 by case analysis
+in its functional mode. Before the chip's clock tree is built, load one corner at a
+time or propagate the clocks, because OpenSTA subtracts the models' internal clock
+latency of the last corner read from ideal clocks.

@@ -18,6 +18,14 @@ chformal -remove
 # coarse synthesis with booth multipliers and kogge-stone carry chains. The generic abc
 # pass of synth is left out, because it remaps the prefix adders into ripple carries that
 # the liberty mapping below keeps.
+# arrays of registers become plain registers before synth can widen their words, which
+# had merged pairs of banks' addresses into 16-bit words named unlike the rtl
+yosys proc
+opt_clean
+memory_collect
+memory_map
+opt_clean
+
 synth -top $top -flatten -booth -noabc -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
 yosys rename -wire -suffix _reg t:*DFF*
 opt_clean -purge
