@@ -5,7 +5,7 @@ FINISH_SCRIPTS = $(BACKEND_SCRIPTS) flow/finish.mk
 # repair on extracted parasitics, with margins for sign-off's own extraction
 export ECO_SETUP_MARGIN ?= 10
 export ECO_HOLD_MARGIN ?= 10
-export ECO_CLOCK_REACH ?= 50
+export ECO_CLOCK_REACH_UM ?= 80
 
 # the final views take the eco's database unless FINAL_INPUT names another
 export FINAL_INPUT ?= $(BUILD_DIR)/eco.odb

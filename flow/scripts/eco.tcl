@@ -45,8 +45,10 @@ puts "eco: [llength $marked] nets with router markers: $marked"
 global_route -start_incremental
 
 # registers far from their leaf buffer share a buffer placed among them, since a 93 um
-# leaf wire took one register's clock slew to 79 ps at TT, over the 60 ps limit
-set reach [expr {$::env(ECO_CLOCK_REACH) * [$block getDbUnitsPerMicron]}]
+# leaf wire took one register's clock slew to 79 ps at TT, over the 60 ps limit. At
+# 50 um the buffers also took in the latest registers, and the skew rose by 20 ps.
+set reach_um [expr {[info exists ::env(ECO_CLOCK_REACH_UM)] ? $::env(ECO_CLOCK_REACH_UM) : 80}]
+set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
 set reach_master [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)]
 set reach_buffers 0
 foreach net [$block getNets] {
