@@ -251,6 +251,14 @@ meet the clock. ``LANES = 4`` would add about 4,400 cells, so ``LANES`` is 2, th
 nearer of the two. The planned size is therefore taken as about 62,000 cells. The
 function is unchanged, and no logic was added or removed to move the count.
 
+RTL freeze
+----------
+
+The RTL is frozen as of commit ``9aa8308``, together with the outline below (die
+217.296 by 138.24 um, core 212.976 by 132.84 um, pins by edge as listed). Sign-off
+holds the outline through goals on the die and core areas in ``signoff/mld.toml``.
+Later changes reach the layout through the flow's scripts and its ECO stage only.
+
 Floorplan
 ---------
 
@@ -278,8 +286,9 @@ together, with a width 1.6 times its height:
      - 217.296 um by 138.24 um
 
 Data flows west to east. The two line buffer macros (8.36 by 42.0 um) stand stacked
-at the northwest corner, flush with the west edge and mirrored so that their pins face
-east. The four corner-turn banks (16.72 by 84.0 um) stand in one row flush with the
+at the northwest corner, 4.32 um apart, flush with the west edge and mirrored so that
+their pins face east. Abutted, the lowest pin of the upper macro could not be reached
+without a spacing fault against the lower one. The four corner-turn banks (16.72 by 84.0 um) stand in one row flush with the
 north edge at the centre, mirrored, plain, mirrored and plain from the west, so that
 each pair faces a 12.96 um channel with its pins. A channel holds the address and
 control registers of its two banks, the resampler's 256 read-data registers

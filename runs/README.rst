@@ -154,6 +154,57 @@ clock pins.
      - not judged
      - 297 / 193
      - 64 / 45
+   * - 12
+     - clean rebuild at ``68e3a87`` (8 threads): run 7's placement again, the committed tree
+     - clock tree
+     - -2.1
+     - -10.5
+     - +9.2
+     - not judged
+     - not judged
+     - 308 / 222
+     - 67 / 50
+   * - 13
+     - global route of run 12 with repair, global-route parasitics
+     - global route
+     - -1.2
+     - -6.3
+     - +10.0
+     - 0
+     - not judged
+     - 284 / 200
+     - 65 / 50
+   * - 14
+     - detailed route of run 13, extracted parasitics (OpenROAD's rules)
+     - detailed route
+     - -18.9
+     - -451.9
+     - +4.1
+     - 0
+     - 1 (M4 spacing)
+     - 252 / 175
+     - 58 / 44
+   * - 15
+     - the first whole ``signoff run`` on run 14 with fill (``r15_first_signoff.rst``)
+     - sign-off, FAIL
+     - -18.9
+     - -451.9
+     - -77.8 (shift)
+     - 0
+     - 1 (M4 spacing)
+     - not run
+     - not run
+   * - 16
+     - ECO on run 14 at ``1886fbf``'s script but for the reach of 50 um: ties, far clock
+       sinks, setup and hold in both modes, every net routed again
+     - ECO
+     - +4.8
+     - 0
+     - +5.0
+     - 0
+     - 1 (M4 spacing)
+     - 271 / 188
+     - 78 / 57
 
 Records of the runs that decided something:
 
@@ -167,3 +218,11 @@ Records of the runs that decided something:
 * ``r09_clock_trunk.rst``: how the trunk's stages were set against the 170 ps budget
 * ``r11_global_route_excerpt.txt``: lines of the tree and global-route logs of runs
   10 and 11
+
+Run 16 was judged by ``signoff run --only slack,electrical,clocks,routing,gatesim`` on
+its final database: slack (36 of 36 items, both modes, SS, TT and FF), electrical and
+clocks passed, and routing kept the one marker at the abutted line buffers. On the
+sign-off SPEF the project's clock figures (late arrivals with the 5% derate) read
+291.1 ps of insertion and 83.6 ps of skew at SS, over the 80 ps limit, because its
+reach buffers took in the latest registers; the reach was raised to 80 um after it. The
+accumulate loop read +8.7 ps (``make loop-slack``).

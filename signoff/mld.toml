@@ -37,6 +37,17 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_en is 0 in functional mode"
 
+# outline, fixed at rtl freeze
+[[goal]]
+figure = "die_area_um2"
+min = 30038
+max = 30040
+
+[[goal]]
+figure = "core_area_um2"
+min = 28291
+max = 28293
+
 [power]
 mode = "func"
 workload = "test=workload"
