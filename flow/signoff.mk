@@ -1,5 +1,6 @@
 # full sign-off: every stage to gds, the sign-off command, then the project's own checks
-# on the final database and netlist
+# on the final database and netlist. The run records its figures in runs/signoff.csv,
+# which is committed with the run's record.
 
 SIGNOFF_CHECKS = $(SIGNOFF_DIR)/checks
 SIGNOFF_STEPS = $(SIGNOFF_DIR)/steps
@@ -16,7 +17,7 @@ signoff: synth floorplan pdn place cts grt route eco final gds views $(BUILD_DIR
 	mkdir -p $(SIGNOFF_STEPS)
 	python3 scripts/bump_sources.py --def $(BUILD_DIR)/pdn.def --output $(SIGNOFF_STEPS)/sources.toml
 	cmp $(SIGNOFF_STEPS)/sources.toml signoff/mld.sources.toml
-	$(call logged,$(SIGNOFF) --out $(SIGNOFF_DIR) -j 4,$(LOG_DIR)/signoff.log)
+	$(call logged,$(SIGNOFF) --out $(SIGNOFF_DIR) -j 8 --record,$(LOG_DIR)/signoff.log)
 
 # the run empties its folder first, so the checks write there after it
 	$(call logged,$(MAKE) scan-shift CHECKS_DIR=$(SIGNOFF_CHECKS) SCAN_DB=$(BUILD_DIR)/final.odb,$(SIGNOFF_STEPS)/scan_shift.log)
