@@ -12,13 +12,21 @@ arguments = parser.parse_args()
 view = pya.LayoutView()
 view.set_config("grid-visible", "false")
 view.set_config("text-visible", "false")
+view.set_config("background-color", "#ffffff")
 view.load_layout(arguments.gds)
 view.load_layer_props(arguments.layers)
 view.max_hier()
 
-# the M8 and M9 mesh and its vias would cover the whole block
+# routing layers M2 to M7 in solid colours, the lower two pale; the cells' own layers
+# and the M8 and M9 mesh would cover the whole block
+colours = {20: 0xb0c4ee, 30: 0xb8e0c0, 40: 0xc03030, 50: 0xd09020, 60: 0x8040c0, 70: 0x20a0a0}
 for layer in view.each_layer():
-    if layer.source_layer in (80, 85, 90, 95):
+    if layer.source_layer in colours and layer.source_datatype == 0:
+        layer.visible = True
+        layer.fill_color = colours[layer.source_layer]
+        layer.frame_color = colours[layer.source_layer]
+        layer.dither_pattern = 0
+    else:
         layer.visible = False
 
 box = view.cellview(0).layout().top_cell().dbbox()
