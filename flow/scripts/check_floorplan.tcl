@@ -97,7 +97,9 @@ foreach inst [concat [lindex $line_buffers 0] $reorder $banks $coefficients] {
 set stacked [lsort -integer -decreasing -index 1 [lmap inst $line_buffers {list $inst [[$inst getBBox] yMax]}]]
 set upper [lindex $stacked 0 0]
 set lower [lindex $stacked 1 0]
-check {[[$upper getBBox] yMax] == $north && [[$lower getBBox] yMax] == [[$upper getBBox] yMin]} "line buffers are not stacked at the north edge"
+set gap [expr {[[$upper getBBox] yMin] - [[$lower getBBox] yMax]}]
+check {[[$upper getBBox] yMax] == $north} "line buffers are not stacked at the north edge"
+check {$gap >= 2 * $halo_min && $gap < 2 * $halo_min + 540} "line buffers stand [um $gap] um apart, not their two halos"
 foreach inst $line_buffers {
   check {[[$inst getBBox] xMin] == [$core xMin]} "[$inst getName] is not flush with the west edge"
   check {[$inst getOrient] eq "MY"} "[$inst getName] is [$inst getOrient], not MY with pins east"
