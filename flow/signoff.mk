@@ -2,8 +2,10 @@
 # on the final database and netlist. The run records its figures in runs/signoff.csv,
 # which is committed with the run's record.
 
-SIGNOFF_CHECKS = $(SIGNOFF_DIR)/checks
-SIGNOFF_STEPS = $(SIGNOFF_DIR)/steps
+# the sign-off command refuses a folder that holds files of others, so the project's
+# checks write beside it
+SIGNOFF_CHECKS = $(SIGNOFF_DIR)-checks
+SIGNOFF_STEPS = $(SIGNOFF_DIR)-steps
 SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(foreach step,scan_shift reset_x clock_report loop_slack views_check,$(SIGNOFF_STEPS)/$(step).log)
 SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)
 
@@ -19,7 +21,6 @@ signoff: synth floorplan pdn place cts grt route eco final gds views $(BUILD_DIR
 	cmp $(SIGNOFF_STEPS)/sources.toml signoff/mld.sources.toml
 	$(call logged,$(SIGNOFF) --out $(SIGNOFF_DIR) -j 8 --record,$(LOG_DIR)/signoff.log)
 
-# the run empties its folder first, so the checks write there after it
 	$(call logged,$(MAKE) scan-shift CHECKS_DIR=$(SIGNOFF_CHECKS) SCAN_DB=$(BUILD_DIR)/final.odb,$(SIGNOFF_STEPS)/scan_shift.log)
 	$(call logged,$(MAKE) reset-x CHECKS_DIR=$(SIGNOFF_CHECKS) RESET_NETLIST=$(BUILD_DIR)/final.v,$(SIGNOFF_STEPS)/reset_x.log)
 	$(call logged,$(MAKE) clock-report CHECKS_DIR=$(SIGNOFF_CHECKS) DB=$(BUILD_DIR)/final.odb \
@@ -36,6 +37,6 @@ signoff: synth floorplan pdn place cts grt route eco final gds views $(BUILD_DIR
 	    tail -n 1 $$log | grep -qx 'exit 0' || { echo "$$log: $$(tail -n 1 $$log)"; status=1; }; \
 	  done; \
 	  grep -qE '^SIGNOFF (PASS|OPEN)( |$$)' $(LOG_DIR)/signoff.log || { echo "sign-off verdict is not PASS or OPEN"; status=1; }; \
-	} > $(SIGNOFF_DIR)/summary.txt; \
-	cat $(SIGNOFF_DIR)/summary.txt; \
+	} > $(SIGNOFF_STEPS)/summary.txt; \
+	cat $(SIGNOFF_STEPS)/summary.txt; \
 	exit $$status
