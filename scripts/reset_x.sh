@@ -59,11 +59,12 @@ simulate netlist "$netlist" || case $? in
   *) status=1 ;;
 esac
 
-# the rtl is simulated where Icarus can read it
+# the rtl is simulated where Icarus can read it, and the verdict names what ran
+simulated="netlist"
 if [[ $rtl -eq 1 ]]; then
   rtl_files=$(python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))") \
     || fail "design.json not read"
-  simulate rtl $rtl_files || case $? in
+  simulate rtl $rtl_files && simulated="netlist and rtl" || case $? in
     2) echo "reset_x: rtl not simulated, Icarus stops at: $(grep -m1 -i 'error' "$work/rtl_compile.log")" ;;
     *) status=1 ;;
   esac
@@ -73,4 +74,4 @@ if [[ $status -ne 0 ]]; then
   echo "reset_x: FAIL"
   exit 1
 fi
-echo "reset_x: PASS"
+echo "reset_x: PASS $simulated"
