@@ -205,6 +205,21 @@ clock pins.
      - 1 (M4 spacing)
      - 271 / 188
      - 78 / 57
+   * - 17
+     - ``make signoff`` on a clean clone: synthesis with register arrays mapped first,
+       line buffers 4.32 um apart, ECO with the 80 um reach (``r17_make_signoff.rst``)
+     - sign-off, PASS
+     - +11.7
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 242 / 168
+     - 67 / 47
+
+Runs 12 to 17 report clock figures from the flow's own logs (the mean of early and late
+arrival on OpenROAD's extraction); run 17's figures on the sign-off SPEF are in its
+record.
 
 Records of the runs that decided something:
 
@@ -218,6 +233,12 @@ Records of the runs that decided something:
 * ``r09_clock_trunk.rst``: how the trunk's stages were set against the 170 ps budget
 * ``r11_global_route_excerpt.txt``: lines of the tree and global-route logs of runs
   10 and 11
+* ``r15_first_signoff.rst``: the first whole sign-off run, its seven failures and the
+  fix of each
+* ``r17_make_signoff.rst``: the clean rebuild and sign-off that passed
+* ``r17_signoff_excerpt.txt``: the sign-off command's output of run 17
+* ``signoff.csv``: run 17's figures, written by ``signoff run --record``
+* ``layout.png``: run 17's routed layout, made by ``make picture``
 
 Run 16 was judged by ``signoff run --only slack,electrical,clocks,routing,gatesim`` on
 its final database: slack (36 of 36 items, both modes, SS, TT and FF), electrical and

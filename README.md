@@ -8,74 +8,107 @@ slant range to ground range with an 8-tap, 64-phase polyphase filter. It is one 
 ASAP7 block at 1.125 GHz with an APB register interface on its own 100 MHz clock.
 The chip carries two instances, one per polarization.
 
-![placed layout](runs/placed.png)
+![routed layout](runs/layout.png)
 
-Placed layout of run 7 (commit in the table below): registers coloured by unit, other
-cells light grey, the eight SRAM macros dark. The line buffers stand at the northwest
-corner, the reorder buffer and the four corner-turn banks along the north edge, and the
-coefficient macro at the northeast corner.
+Routed layout of run 17 (`make picture`): routing layers M2 (pale blue) to M7 (teal),
+with the grid's M6 and M7 straps across the block and M8, M9 and the cells' own layers
+hidden. The SRAM macros have no layout in the kit: the line buffers stand at the
+northwest corner, the reorder buffer and the four corner-turn banks along the north
+edge (the dense M6 field between the banks is their read data), and the coefficient
+macro at the northeast corner.
 
 ## Status
 
-The design is **not signed off**. The RTL, the bench and the flow through placement are
-in place, and the clock tree and global route have been run; detailed routing, GDS and
-the whole `signoff run` are open.
+The design is **signed off**. In run 17, `make signoff` on a clean clone rebuilt every
+stage from synthesis to GDS and the hand-off views, and `signoff run signoff/mld.toml`
+ended `SIGNOFF PASS mld: 28 passed` in both modes (`runs/r17_signoff_excerpt.txt`,
+figures in `runs/signoff.csv`). The project's own checks passed on the same database.
+The clone began at commit `21aa7c3` and was brought forward to `9af5d18` before its
+sign-off step; `runs/r17_make_signoff.rst` says what changed in between. The figures
+below are run 17's.
 
-| target | limit | measured | run, commit |
+The block is flat, so the sign-off command's own timing is the flat timing of the
+block; there is no level above it in this repository.
+
+| target | limit | measured | run |
 |---|---|---|---|
-| bench on RTL, 12 runs | all pass | all pass | `signoff --only bench`, 33c1f48 |
-| sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | workload run, 33c1f48 |
-| paced input line rate | 280 within one cycle | 280.00 | paced run, 33c1f48 |
-| mutants | 26 of 30, 14 of 20 | pass, 4 survivors | `signoff --only mutants` in the CI rehearsal of d0ebf9c |
-| coverage | 90% lines and branches | pass; 99.8% lines, 99.5% branches | `signoff --only coverage` at 7bb9b84; pass again in the CI rehearsal of d0ebf9c |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 62,460 (58,882 without buffers and ties), `LANES = 2` | run 7, 8f55fb5 |
-| outline | 1.6 aspect, 54% starting utilization | core 212.98 x 132.84 um (aspect 1.603), die 217.30 x 138.24 um, 53.9% at the start, 57.0% placed | run 7, 8f55fb5 |
-| setup slack at SS, placed, func | within 5% of the period (-44 ps) before routing | -0.7 ps, TNS -2.0 ps over 4 endpoints; SLVT 0.2% of cells | run 7, 8f55fb5 |
-| accumulate loop setup slack at SS, placed | not negative | +1.9 ps from the bank read data, +70.1 ps from the merge register to itself (estimates) | run 7, 8f55fb5 |
-| scan chains | 7 in clk, 1 in pclk | 7 chains of 1279 or 1280 flops in clk, 1 of 86 in pclk, every chain shifts with 0 mismatches | `make scan-shift` on run 7, 359afc9 |
-| no control output unknown after reset | none | none | `make reset-x` on the synthesized netlist of run 1 (before 8f55fb5) |
-| setup and hold at SS and FF with extracted parasitics | met | not run | open |
-| insertion delay, skew over all clk sinks | 350 ps, 80 ps | 297 / 193 ps and 64 / 45 ps at SS / FF, global-route parasitics | run 11, 359afc9 (working copy, see `runs/`) |
-| stream port registers from the mean arrival | 30 ps | within 11.2 ps | run 11, 359afc9 |
-| setup at SS and hold at FF after the tree, global route | not negative | -2.0 ps (TNS -3.6 ps) and +10.0 ps, no overflow | run 11, 359afc9 |
-| SLVT share | at most 35% | not run on the final layout | open |
-| static IR drop | at most 3% per rail | not run | open |
-| DRC, LVS, antennas | clean | not run | open |
+| sign-off command, both modes | `SIGNOFF PASS` | PASS, 28 checks; frozen, antenna, rebuilt, levels, faults, record not applicable | run 17 |
+| bench on RTL and both netlists | all runs pass | 16 of 16 on RTL, 24 of 24 on the netlists (the loop test among them) | run 17 |
+| sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | run 17 |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | pass (99.8% lines, 99.5% branches); pass with 4 survivors | run 17 |
+| equivalence, RTL match | proved | equiv 6 of 6; rtl 7 of 7, 696 of 28,470 points on 20,000 random cycles | run 17 |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 62,662 (`synth_cells`) at `LANES = 2` | run 17 |
+| outline | 1.6 aspect, 54% starting utilization | die 217.296 x 138.24 um, core 212.976 x 132.84 um (aspect 1.603), 53.9% at the start | run 17, goals |
+| setup at SS, 1.125 GHz, 5% OCV, 27 ps uncertainty | not negative | +11.7 ps (`func`), shift met | run 17 |
+| hold at FF (and SS, TT), 10 ps uncertainty | not negative | +8.4 ps worst over both modes | run 17 |
+| accumulate loop setup at SS (R1) | not negative | +11.7 ps, bank read data to a merge register (merge register to itself +97.2 ps); estimate, typical-only SRAM view | run 17, `make loop-slack` |
+| insertion delay over all clk sinks | at most 350 ps | 260.0 ps at SS, 179.7 ps at FF (late arrival with the 5% derate, sign-off SPEF) | run 17, `make clock-report` |
+| skew over all clk sinks, macros included | at most 80 ps | 73.4 ps at SS, 50.5 ps at FF, over 8,959 registers and 9 macro clock pins | run 17, `make clock-report` |
+| stream port registers from the mean arrival | 30 ps (sign-off allows 44) | -9.2 to +10.1 ps at SS, -8.4 to +7.7 ps at FF over 157 registers; sign-off clocks check passes | run 17 |
+| SLVT share of cells | at most 35% | 3.4% (2,313 of 67,568 cells, fill and taps aside) | run 17, `make clock-report` |
+| static IR drop, 54 feed points a rail | at most 3% (2.5% planned) | 1.92% VDD, 1.72% VSS at 76.7 mW, TT (estimate) | run 17 |
+| signal layers, supply layers | M1 to M7, M8 and M9 | met (sign-off routing check) | run 17 |
+| DRC, LVS, antennas | clean | drc pass (62 of 308 windows, no rule beyond stock blocks'), lvs 7 of 7, no antenna rules in the kit | run 17 |
+| scan chains | 7 in clk, 1 in pclk, every chain shifts | 7 chains of 1,279 or 1,280 flops in clk and one of 86 in pclk, all 9,045 flops shifted with 0 mismatches | run 17, `make scan-shift` |
+| no control output unknown after reset | none | none on the final netlist (Icarus, four-state); the RTL is not read by Icarus | run 17, `make reset-x` |
 
-Figures that rest on the SRAMs' typical-only timing views (the paths into and out of
-the macros, the accumulate loop among them) are estimates.
+Figures that rest on the SRAMs' typical-only timing views (paths into and out of the
+macros, the accumulate loop among them) and on their stated power are estimates.
 
 ## Closed
 
-- Specification (`doc/spec.rst`), interface (`doc/interface.rst`) and design review
-  table (`doc/design_review.rst`).
-- RTL of every unit at full size, with its own models of the two macros whose kit
-  models are missing or wrong (`models/`).
-- Self-checking bench with a bit-exact model (`tb/`), twelve runs, mutants and coverage.
-- Constraints for `func` and `shift` (`flow/constraints/`), synthesis, floorplan,
-  power grid, scan insertion and placement (`flow/scripts/`), with timing met at
-  placement to within a picosecond.
-- The project's own checks: scan shift through every chain, the four-state reset check
-  and the clock figures script (`scripts/`, `tests/`).
+- Specification (`doc/spec.rst`) with floorplan, clock and grid derivation, interface
+  (`doc/interface.rst`), design review table (`doc/design_review.rst`) and integration
+  notes (`doc/integration.rst`).
+- RTL of every unit at full size (`LANES = 2`), frozen as of commit `9aa8308` with the
+  outline (`doc/spec.rst`, RTL freeze; held by goals in `signoff/mld.toml`).
+- Self-checking bench with a bit-exact model (`tb/`), twelve runs, coverage and
+  mutants in CI, and the bench on both netlists (gatesim).
+- The flow from synthesis to GDS (`flow/`): synthesis, floorplan, power grid, scan,
+  placement, a scripted H-tree clock trunk, global and detailed routing, an ECO stage
+  on the routed database, fill, DEF, netlist, GDS and the hand-off views
+  (`make views`: LEF, Liberty at SS and FF, SPEF, SDC, netlist, GDS).
+- `make signoff`, which rebuilds every stage from the checkout and runs the sign-off
+  command and the project's own checks.
 
 ## Open
 
-- Detailed routing, the final database and GDS, and the whole `signoff run` in both
-  modes. The clock tree and global route (runs 10 and 11) ran with working copies of
-  the scripts just before their commit; the flow after placement is not yet part of a
-  clean rebuild.
-- Four mutants survive (`signoff --only mutants`). The analysis of each says that no
-  port can show it: the TUSER path through the output skid buffer in two forms (a swath's
-  first beat never reaches the skid buffer), the resampler's TLAST latch condition (the
-  tap word it depends on is never late) and a coefficient macro read on a non-coefficient
-  register read while idle (its data is reloaded before any use). These rest on reading
-  the RTL and on probes, not on a proof.
-- The synthesized size is 25% above the 50,000 cells first estimated. The IFFT alone
-  is about 27,500 cells; `doc/spec.rst` (Size) takes the planned size as about 62,000
-  cells at `LANES = 2`, the nearer of the two lane counts.
-- The reset check runs on the synthesized netlist only, since Icarus does not read the
-  RTL. After power-up `presetn` must be applied before or with `rst_n`, because the
-  responder of the register interface is outside `rst_n` and follows the APB side.
+Nothing that the sign-off command judges is open, and `signoff/pending` holds no row.
+What was not done or rests on estimates:
+
+- The SRAM macros have typical-only timing views and stated power (`[power]`
+  `macro_mw`), so the paths through them, the accumulate loop, power and IR drop are
+  estimates. Their GDS is empty in the kit, so DRC and LVS take them as black boxes.
+- The sign-off DRC ran on 62 of the die's 308 windows (the command's sampling); other
+  windows were not checked in run 17.
+- The `rtl` check rests on 20,000 random cycles for 696 of 28,470 compare points (the
+  detector's squares and cross products), not on a proof.
+- The four-state reset check simulates the netlist only (Icarus does not read the RTL).
+- `make signoff` ran once, in run 17, on a clone that was brought forward during the
+  run (`runs/r17_make_signoff.rst`); no run has yet gone from a checkout of one commit
+  to the end without a restart.
+- The hand-off views are built by `make views` and held by `make views-check`; no
+  chip-level flow has read them.
+
+## Known weaknesses
+
+- Four mutants survive (`signoff --only mutants`): the TUSER path through the output
+  skid buffer in two forms (a swath's first beat never reaches the skid buffer), the
+  resampler's TLAST latch condition (the tap word it depends on is never late) and a
+  coefficient macro read on a non-coefficient register read while idle (its data is
+  reloaded before any use). These rest on reading the RTL and on probes, not on a proof.
+- The synthesized size is 25% above the 50,000 cells first estimated. The IFFT alone is
+  about 27,500 cells; `doc/spec.rst` (Size) takes the planned size as about 62,000 cells
+  at `LANES = 2`, the nearer of the two lane counts.
+- The APB responder takes an access in its setup phase and does not read `penable`
+  (listed under `[[allow]]`). After power-up `presetn` must be applied before or with
+  `rst_n`.
+- The four-state reset check runs on netlists only, since Icarus does not read the RTL
+  (`rtl/mld_regs.sv`).
+- The IR analysis assumes a bump grid centred on the block (`doc/spec.rst`, Power grid);
+  the chip must repeat it for the bump array it places.
+- The line buffer macros were first placed abutting, which left one router marker at a
+  macro pin; since `fa3cb2b` they stand 4.32 um apart.
 
 ## Using it
 
@@ -87,8 +120,11 @@ Verilator, Icarus Verilog, KLayout's Python module, and the ASAP7 platform under
 | command | what it does |
 |---|---|
 | `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, the floorplan check (and its failure demonstration), and the sign-off tool's early checks on the placed database |
-| `make synth floorplan pdn place report` | the flow stage by stage, each from the previous checkpoint |
+| `make synth floorplan pdn place cts grt route eco final gds` | the flow stage by stage, each from the previous checkpoint, restarted when its inputs' content changes |
+| `make views` | the hand-off views in `build/mld/views` |
+| `make signoff` | every stage from the checkout, the sign-off command into `build/signoff`, then the project's own checks; `build/signoff-steps/summary.txt` keeps the verdicts |
 | `make check` | holds the placed design to the floorplan and scan targets |
-| `make scan-shift reset-x clock-report` | the project's own checks |
+| `make scan-shift reset-x clock-report loop-slack views-check` | the project's own checks, each with a `-fails` target that shows it failing on a bad input |
+| `make bump-sources` | regenerates `signoff/mld.sources.toml`, the IR feed points under the bump pads |
 
 The runs and their records are in `runs/`.
