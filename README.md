@@ -89,6 +89,14 @@ What was not done or rests on estimates:
   to the end without a restart.
 - The hand-off views are built by `make views` and held by `make views-check`; no
   chip-level flow has read them.
+- Four cases from a further review of the plan have no directed test yet, and were
+  not run: a range line cut short by a core reset while the source keeps sending, a
+  twiddle product of the first IFFT stage beyond 18 bits (the specification saturates
+  it), a next swath's lines arriving while the previous swath's ground lines are still
+  being produced, and one table of the scaling of every rounding step. The
+  specification's present answers are in `doc/spec.rst` (Number formats, Look IFFT)
+  and `doc/interface.rst` (Doppler input stream, Core reset, Swath control); none has
+  been judged by a test.
 
 ## Known weaknesses
 
