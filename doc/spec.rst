@@ -99,6 +99,56 @@ remainder is more than ``2^(k-1)``, or exactly ``2^(k-1)`` with an odd quotient.
    * - output pixel
      - unsigned 16 bit
 
+Each rounding step of the datapath, in the order the data passes through them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - operands
+     - result
+     - bits dropped
+     - overflow
+   * - window product
+     - I or Q (signed 16) times ``w[i]`` (unsigned 16, 1.0 is 32768)
+     - signed 18, four times the input at a weight of 1.0
+     - 13, half to even
+     - saturates to signed 18
+   * - IFFT sum ``x + y``
+     - signed 18 each
+     - signed 18, halved
+     - 1, half to even
+     - saturates to signed 18 (cannot be reached)
+   * - IFFT twiddle product ``(x - y) W``
+     - signed 19 difference times ``wr + j wi`` (signed 16, 1.0 is 16384)
+     - signed 18, halved
+     - 15, half to even
+     - saturates to signed 18
+   * - detector ``I^2 + Q^2``
+     - signed 18 each
+     - unsigned 32
+     - 4, half to even
+     - none, the largest value is ``2^31``
+   * - look sum
+     - unsigned 32 each
+     - unsigned 32
+     - none
+     - saturates to unsigned 32
+   * - resampler input
+     - look sum (unsigned 32)
+     - unsigned 24
+     - ``SHIFT``, half to even
+     - saturates to unsigned 24
+   * - resampler output
+     - sum of eight unsigned 24 taps times ``c[phase][t]`` (signed 16, 1.0 is 16384)
+     - unsigned 16
+     - 22, half to even
+     - saturates to 0 .. 65535
+
+At a filter gain of 1.0 (coefficients of one phase summing to 16384), a flat input of
+``v`` gives ``rhe(v, 8)``: a converted look sum of 65,536 leaves as 256. A bin with
+I = 4 and Q = 0 detects as 1.
+
 Sub-bands and weighting
 -----------------------
 
