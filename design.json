@@ -72,7 +72,7 @@
       "+test=swath_change",
       "+test=step_bounds",
       "+test=paced",
-      "+test=registers",
+      "+test=registers,reset_mid_line,twiddle_saturation,swath_handover",
       "+test=random +seed=3"
     ]
   },

@@ -42,6 +42,10 @@ package mld_bench_pkg;
     longint input_stall;
     longint input_stall_longest;
     longint input_stall_total;
+    bit keep_offer;
+    bit hold_watch;
+    longint hold_cycles;
+    longint hold_offered;
 
     // output stream
     output_beat expected_queue[$];
@@ -84,6 +88,10 @@ package mld_bench_pkg;
       input_stall = 0;
       input_stall_longest = 0;
       input_stall_total = 0;
+      keep_offer = 1'b0;
+      hold_watch = 1'b0;
+      hold_cycles = 0;
+      hold_offered = 0;
       output_taken = 0;
       ready_percent = 100;
       ready_stall_until = 0;
@@ -152,7 +160,7 @@ package mld_bench_pkg;
         end
         else
           input_stall = 0;
-        if (!bus.rst_n) begin
+        if (!bus.rst_n && !keep_offer) begin
           input_queue.delete();
           input_accepted = 0;
           input_allowed = 0;
@@ -224,6 +232,20 @@ package mld_bench_pkg;
             fail("m_axis_tvalid high while the core is in reset");
         end
         sampled = bus.rst_n;
+      end
+    endtask
+
+    // s_axis_tready low for as long as hold_watch is set
+    task check_input_held();
+      forever begin
+        @(posedge bus.clk);
+        if (hold_watch) begin
+          hold_cycles++;
+          if (bus.s_axis_tvalid)
+            hold_offered++;
+          if (seen_s_ready)
+            fail($sformatf("s_axis_tready high with no swath started, %0d cycles into the hold", hold_cycles));
+        end
       end
     endtask
 
@@ -457,6 +479,7 @@ package mld_bench_pkg;
       @(negedge bus.clk);
       input_allowed = refused ? 0 : longint'(sw.range_lines) * doppler_bins;
       watch_done = !refused && irq_enable_shadow == status_done;
+      hold_watch = 1'b0;
       write_register(address_control, 32'h1);
       read_register(address_status, status);
       if (refused && (status[0] !== 1'b0 || status[2] !== 1'b1))
@@ -1383,29 +1406,224 @@ package mld_bench_pkg;
       end
     endtask
 
-    task run();
-      longint limit_ns;
-      void'($value$plusargs("test=%s", test));
-      void'($value$plusargs("seed=%d", seed));
-      fork
-        sample_clk();
-        sample_pclk();
-        drive_input();
-        check_output();
-        check_reset_window();
-      join_none
-      case (test)
-        "workload", "backpressure", "swath_change": limit_ns = 120000;
-        default: limit_ns = 80000;
-      endcase
-      fork
-        begin
-          #(real'(limit_ns));
-          fail($sformatf("watchdog: run %s did not finish within %0d ns", test, limit_ns));
-          $finish;
+    // Range line 1 is cut after bin 99 by a core reset, and bins 100 to 255
+    // stay offered through the reset and after it.
+    task cut_line(swath sw, input int length);
+      input_beat beat;
+      longint reset_cycle;
+      @(negedge bus.clk);
+      queue_lines(sw, 0, 0);
+      for (int b = 0; b < 100; b++) begin
+        beat.data = sw.range_data[doppler_bins + b];
+        beat.last = sw.range_last[doppler_bins + b];
+        beat.earliest = 0;
+        input_queue.push_back(beat);
+      end
+      wait_input(doppler_bins + 100);
+      @(negedge bus.clk);
+      if (input_queue.size() != 0 || input_accepted != doppler_bins + 100)
+        fail($sformatf("%0d beats accepted before the cut, expected %0d", input_accepted, doppler_bins + 100));
+      for (int b = 100; b < doppler_bins; b++) begin
+        beat.data = sw.range_data[doppler_bins + b];
+        beat.last = sw.range_last[doppler_bins + b];
+        beat.earliest = 0;
+        input_queue.push_back(beat);
+      end
+      keep_offer = 1'b1;
+      input_accepted = 0;
+      input_allowed = 0;
+      bus.rst_n = 1'b0;
+      reset_cycle = cycle;
+      @(negedge bus.clk);
+      hold_cycles = 0;
+      hold_offered = 0;
+      hold_watch = 1'b1;
+      repeat (length - 1) @(negedge bus.clk);
+      bus.rst_n = 1'b1;
+      $display("core reset for %0d cycles from cycle %0d, line 1 cut after bin 99", length, reset_cycle);
+
+      // the reset ends the swath and clears the configuration
+      irq_enable_shadow = 0;
+      watch_done = 1'b0;
+      expect_register(address_status, 32'h0);
+      expect_register(address_irq_enable, 0);
+      expect_register(address_range_lines, 128);
+      expect_register(address_offsets, 32'hC0804000);
+      repeat (400) @(posedge bus.clk);
+      if (input_queue.size() != doppler_bins - 100 || bus.s_axis_tvalid !== 1'b1)
+        fail($sformatf("bins 100 to 255 of the cut line: %0d of 156 left, tvalid %0d", input_queue.size(), bus.s_axis_tvalid));
+      expect_register(address_status, 32'h0);
+    endtask
+
+    task run_reset_mid_line();
+      swath cut;
+      swath fresh;
+      swath shifted;
+      input_beat beat;
+      logic [31:0] status;
+      int leftover;
+      common_setup();
+
+      // new swath from bin 0 once the cut bins are withdrawn
+      cut = new_swath(8, 8, 3, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
+      fill_random(cut, 20000);
+      prepare(cut);
+      start_swath(cut, 1'b0);
+      cut_line(cut, 1);
+      fresh = new_swath(12, 10, 4, 32'h00348000, 32'h000F0000, 32'h00000800, 32'h10305070);
+      fill_random(fresh, 25000);
+      set_irq_enable(status_done);
+      prepare(fresh);
+      @(negedge bus.clk);
+      input_queue.delete();
+      keep_offer = 1'b0;
+      start_swath(fresh);
+      $display("reset_mid_line: s_axis_tready low for %0d cycles from the reset to CTRL.START, %0d of them with a beat offered", hold_cycles, hold_offered);
+      finish_swath(fresh);
+
+      // the cut bins offered on until the next swath takes them as its first
+      // beats, so every line of it holds TLAST on bin 155
+      cut = new_swath(8, 8, 3, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
+      fill_random(cut, 20000);
+      prepare(cut);
+      start_swath(cut, 1'b0);
+      cut_line(cut, 3);
+      shifted = new_swath(10, 10, 4, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
+      fill_random(shifted, 25000);
+      leftover = input_queue.size();
+      for (int i = 0; i < shifted.range_lines * doppler_bins; i++)
+        if (i < leftover) begin
+          shifted.range_data[i] = input_queue[i].data;
+          shifted.range_last[i] = input_queue[i].last;
         end
-      join_none
-      case (test)
+        else
+          shifted.range_last[i] = (i - leftover) % doppler_bins == doppler_bins - 1;
+      set_irq_enable(status_done);
+      prepare(shifted);
+      @(negedge bus.clk);
+      for (int i = leftover; i < shifted.range_lines * doppler_bins; i++) begin
+        beat.data = shifted.range_data[i];
+        beat.last = shifted.range_last[i];
+        beat.earliest = 0;
+        input_queue.push_back(beat);
+      end
+      start_swath(shifted, 1'b0);
+      keep_offer = 1'b0;
+      $display("reset_mid_line: s_axis_tready low for %0d cycles from the reset to CTRL.START, %0d of them with a beat offered", hold_cycles, hold_offered);
+      wait_input(doppler_bins);
+      wait_pclk(4);
+      read_register(address_status, status);
+      $display("reset_mid_line: STATUS %h after the first 256 beats, %0d of them left over from the cut line", status, leftover);
+      if (status[3] !== 1'b1)
+        fail($sformatf("line of %0d cut bins and %0d new ones with TLAST on bin %0d, FRAME_ERR not set (STATUS %h)", leftover, doppler_bins - leftover, leftover - 1, status));
+      finish_swath(shifted, status_frame_error);
+    endtask
+
+    // Look 0 carries I = Q = 32767 at position 8 and -32767 at position 40,
+    // both weighted by 0x7FFF, so the stage 0 product at n = 8 is 185349
+    // before the limit.
+    task run_twiddle_saturation();
+      swath sw;
+      longint largest;
+      common_setup();
+      sw = new_swath(12, 12, 2, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
+      for (int i = 0; i < points; i++)
+        sw.window[i] = 16'h0;
+      sw.window[8] = 16'h7FFF;
+      sw.window[40] = 16'h7FFF;
+      fill_random(sw, 20000);
+      for (int r = 0; r < sw.range_lines; r++) begin
+        sw.range_data[r * doppler_bins + 8] = pack_sample(32767, 32767);
+        sw.range_data[r * doppler_bins + 40] = pack_sample(-32767, -32767);
+      end
+      prepare(sw);
+      start_swath(sw);
+      $display("twiddle_saturation: stage 0 largest value before the limit %0d, %0d values saturated in stage 0, %0d in stages 1 to 5",
+               sw.stage_peak[0], sw.stage_saturated[0],
+               sw.stage_saturated[1] + sw.stage_saturated[2] + sw.stage_saturated[3] + sw.stage_saturated[4] + sw.stage_saturated[5]);
+      if (sw.stage_peak[0] <= 131071 || sw.stage_saturated[0] == 0)
+        fail($sformatf("stimulus reaches no saturation in stage 0 (largest %0d)", sw.stage_peak[0]));
+      largest = 0;
+      foreach (sw.beat_data[i])
+        for (int x = 0; x < 4; x++)
+          if (longint'(sw.beat_data[i][16 * x +: 16]) > largest)
+            largest = longint'(sw.beat_data[i][16 * x +: 16]);
+      $display("twiddle_saturation: largest expected output pixel %0d", largest);
+      finish_swath(sw);
+    endtask
+
+    // swath B's first line waits while swath A ends under a long output stall
+    task run_swath_handover();
+      swath first;
+      swath second;
+      input_beat beat;
+      logic [31:0] status;
+      longint stall_start;
+      longint taken_before;
+      common_setup();
+      taken_before = output_taken;
+      first = new_swath(128, 128, 3, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
+      fill_random(first, 16000);
+      prepare(first);
+      start_swath(first);
+      second = new_swath(20, 24, 4, 32'h00348000, 32'h000F0000, 32'h00000800, 32'h10305070);
+      fill_random(second, 25000);
+      @(negedge bus.clk);
+      for (int b = 0; b < doppler_bins; b++) begin
+        beat.data = second.range_data[b];
+        beat.last = second.range_last[b];
+        beat.earliest = 0;
+        input_queue.push_back(beat);
+      end
+
+      // output stalled from ground line 70
+      while (output_taken - taken_before < 70 * line_beats)
+        @(posedge bus.clk);
+      @(negedge bus.clk);
+      ready_stall_until = 64'd1 << 40;
+      stall_start = cycle;
+      wait_input(longint'(first.range_lines) * doppler_bins);
+      @(negedge bus.clk);
+      hold_cycles = 0;
+      hold_offered = 0;
+      hold_watch = 1'b1;
+      $display("swath_handover: output stalled at cycle %0d after %0d ground lines, swath A input done at cycle %0d", stall_start, (output_taken - taken_before) / line_beats, cycle);
+
+      // refusals while A runs
+      expect_refused(1'b1, address_range_lines, second.range_lines);
+      expect_refused(1'b1, address_offsets, second.offsets);
+      expect_refused(1'b1, address_step, second.step);
+      expect_refused(1'b1, address_control, 32'h1);
+      expect_register(address_range_lines, first.range_lines);
+      expect_register(address_offsets, first.offsets);
+      expect_register(address_step, first.step);
+      expect_register(address_status, status_busy);
+      while (cycle - stall_start < 8000)
+        @(posedge bus.clk);
+      if (output_taken - taken_before >= 72 * line_beats)
+        fail($sformatf("%0d output beats taken during the stall", output_taken - taken_before));
+      expect_register(address_status, status_busy);
+
+      // A ends, B's beat still held
+      @(negedge bus.clk);
+      ready_stall_until = 0;
+      finish_swath(first);
+      repeat (300) @(posedge bus.clk);
+      if (bus.s_axis_tvalid !== 1'b1 || input_queue.size() != doppler_bins)
+        fail($sformatf("swath B line 0 not held: %0d of 256 beats left, tvalid %0d", input_queue.size(), bus.s_axis_tvalid));
+
+      set_taylor(second, 1.3);
+      set_kernel(1.1, 0.9);
+      prepare(second);
+      @(negedge bus.clk);
+      queue_lines(second, 1, second.range_lines - 1);
+      start_swath(second, 1'b0);
+      $display("swath_handover: s_axis_tready low for %0d cycles with swath B's line 0 offered, from the end of A's input to B's CTRL.START", hold_offered);
+      finish_swath(second);
+    endtask
+
+    task run_part(input string name);
+      case (name)
         "workload": run_workload();
         "loop": run_loop();
         "core_reset_stream": run_core_reset_stream();
@@ -1418,8 +1636,49 @@ package mld_bench_pkg;
         "paced": run_paced();
         "registers": run_registers();
         "random": run_random();
-        default: fail($sformatf("unknown run %s", test));
+        "reset_mid_line": run_reset_mid_line();
+        "twiddle_saturation": run_twiddle_saturation();
+        "swath_handover": run_swath_handover();
+        default: fail($sformatf("unknown run %s", name));
       endcase
+    endtask
+
+    // +test takes one run or several separated by commas, made in order
+    task run();
+      longint limit_ns;
+      string names[$];
+      int first;
+      void'($value$plusargs("test=%s", test));
+      void'($value$plusargs("seed=%d", seed));
+      first = 0;
+      for (int i = 0; i <= test.len(); i++)
+        if (i == test.len() || test[i] == ",") begin
+          names.push_back(test.substr(first, i - 1));
+          first = i + 1;
+        end
+      fork
+        sample_clk();
+        sample_pclk();
+        drive_input();
+        check_output();
+        check_reset_window();
+        check_input_held();
+      join_none
+      limit_ns = 0;
+      foreach (names[i])
+        case (names[i])
+          "workload", "backpressure", "swath_change", "swath_handover": limit_ns += 120000;
+          default: limit_ns += 80000;
+        endcase
+      fork
+        begin
+          #(real'(limit_ns));
+          fail($sformatf("watchdog: run %s did not finish within %0d ns", test, limit_ns));
+          $finish;
+        end
+      join_none
+      foreach (names[i])
+        run_part(names[i]);
       repeat (10) @(posedge bus.clk);
       if (expected_queue.size() != 0)
         fail($sformatf("%0d output beats never arrived", expected_queue.size()));

@@ -207,6 +207,8 @@ package mld_model_pkg;
     int saturated_early;
     int lane_ties;
     int unknown_coefficients;
+    longint stage_peak[6];
+    int stage_saturated[6];
 
     longint real_part[points];
     longint imag_part[points];
@@ -236,6 +238,17 @@ package mld_model_pkg;
         range_last[i] = (i % doppler_bins) == doppler_bins - 1;
     endfunction
 
+    // butterfly output before and after the 18-bit limit
+    function longint stage_limit(int stage, longint value);
+      longint magnitude;
+      magnitude = (value < 0) ? -value : value;
+      if (magnitude > stage_peak[stage])
+        stage_peak[stage] = magnitude;
+      if (sat(value, 18) != value)
+        stage_saturated[stage]++;
+      return sat(value, 18);
+    endfunction
+
     function void transform();
       int span;
       longint x_real;
@@ -258,10 +271,10 @@ package mld_model_pkg;
             w_imag = twiddle_imag(n, span);
             d_real = x_real - y_real;
             d_imag = x_imag - y_imag;
-            real_part[block + n] = sat(rhe((x_real + y_real) * 16384, 15), 18);
-            imag_part[block + n] = sat(rhe((x_imag + y_imag) * 16384, 15), 18);
-            real_part[block + n + span] = sat(rhe(d_real * w_real - d_imag * w_imag, 15), 18);
-            imag_part[block + n + span] = sat(rhe(d_real * w_imag + d_imag * w_real, 15), 18);
+            real_part[block + n] = stage_limit(stage, rhe((x_real + y_real) * 16384, 15));
+            imag_part[block + n] = stage_limit(stage, rhe((x_imag + y_imag) * 16384, 15));
+            real_part[block + n + span] = stage_limit(stage, rhe(d_real * w_real - d_imag * w_imag, 15));
+            imag_part[block + n + span] = stage_limit(stage, rhe(d_real * w_imag + d_imag * w_real, 15));
           end
         end
       end
@@ -348,6 +361,10 @@ package mld_model_pkg;
       saturated_early = 0;
       lane_ties = 0;
       unknown_coefficients = 0;
+      foreach (stage_peak[i]) begin
+        stage_peak[i] = 0;
+        stage_saturated[i] = 0;
+      end
       foreach (saturated_lanes[i])
         saturated_lanes[i] = 0;
     endfunction
