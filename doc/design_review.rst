@@ -125,3 +125,37 @@ or run that covers it.
        outline at 54% utilization.
      - the cell count recorded in ``runs/`` at every synthesis; placement
        utilization
+   * - R14
+     - ``rst_n`` alone is pulsed after bin 99 of a range line while the source keeps
+       sending. If the input took bins 100 to 255 as a new line, every later range bin
+       of the swath would be one line out of place.
+     - cannot meet a requirement
+     - A core reset ends the swath, and ``s_axis_tready`` stays low until the next
+       ``CTRL.START``. Every line is 256 beats, and a misplaced TLAST sets
+       ``FRAME_ERR``, which tells software that the source must be restarted at a line
+       boundary.
+     - bench run ``reset_mid_line``, with and without the cut line's remaining beats
+       sent after the new start
+   * - R15
+     - Weights of 0x7FFF at two positions of a look and full-scale bins of opposite
+       sign give a first-stage twiddle product of 185,349, beyond the 18-bit range, and
+       a product that wraps detects a strong target wrongly.
+     - cannot meet a requirement
+     - Every butterfly output saturates to 18 bits, in the RTL and the model alike.
+     - bench run ``twiddle_saturation``, which checks that stage 0 saturates
+   * - R16
+     - With the output stalled in the middle of swath A, the first line of swath B
+       is offered. Taken early, it would be processed with A's offsets and window.
+     - cannot meet a requirement
+     - ``s_axis_tready`` is low once a swath's range lines are accepted, ``CTRL.START``
+       and writes to the tables and settings are refused with ``pslverr`` while
+       ``BUSY`` is 1, and ``BUSY`` clears only when the last ground line is taken.
+     - bench run ``swath_handover``
+   * - R17
+     - The scaling of the detector, the coefficients and the output pixel was open, so
+       software could not build a unity-gain table and a flat image could read 65,535
+       or 256.
+     - redesign risk
+     - ``doc/spec.rst`` (Number formats) gives one table of every rounding step with
+       its operands, bits dropped and overflow rule, and a unity-gain example.
+     - every bench run, bit-exact against the model that follows the table
