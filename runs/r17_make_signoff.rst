@@ -110,3 +110,12 @@ Not checked
 The SRAM macros' timing and power are typical-only estimates, and their GDS is empty.
 DRC ran on the command's sample of windows. The ``rtl`` check rests on random cycles
 for 696 of 28,470 compare points.
+
+After run 17
+------------
+
+The bench then gained three directed runs for cases R14 to R16 of
+``doc/design_review.rst`` (commit ``7758ebd``), which changed no RTL.
+``signoff run --only design,bench,coverage,mutants,gatesim`` on run 17's two netlists
+then passed: design 14 of 14 items, bench 16 of 16, coverage 3 of 3, gatesim 24 of 24,
+mutants 2 of 2 with the same four survivors.

@@ -33,7 +33,7 @@ block; there is no level above it in this repository.
 | target | limit | measured | run |
 |---|---|---|---|
 | sign-off command, both modes | `SIGNOFF PASS` | PASS, 28 checks; frozen, antenna, rebuilt, levels, faults, record not applicable | run 17 |
-| bench on RTL and both netlists | all runs pass | 16 of 16 on RTL, 24 of 24 on the netlists (the loop test among them) | run 17 |
+| bench on RTL and both netlists | all runs pass | 16 of 16 on RTL, 24 of 24 on run 17's two netlists (the loop test among them); again with the review tests at `7758ebd` | run 17; `--only design,bench,coverage,mutants,gatesim` at `7758ebd` |
 | sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | run 17 |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | pass (99.8% lines, 99.5% branches); pass with 4 survivors | run 17 |
 | equivalence, RTL match | proved | equiv 6 of 6; rtl 7 of 7, 696 of 28,470 points on 20,000 random cycles | run 17 |
@@ -63,7 +63,9 @@ macros, the accumulate loop among them) and on their stated power are estimates.
 - RTL of every unit at full size (`LANES = 2`), frozen as of commit `9aa8308` with the
   outline (`doc/spec.rst`, RTL freeze; held by goals in `signoff/mld.toml`).
 - Self-checking bench with a bit-exact model (`tb/`), twelve runs, coverage and
-  mutants in CI, and the bench on both netlists (gatesim).
+  mutants in CI, and the bench on both netlists (gatesim). Directed runs cover the
+  cases R14 to R16 of `doc/design_review.rst`, and `doc/spec.rst` gives the scaling of
+  every rounding step in one table (R17).
 - The flow from synthesis to GDS (`flow/`): synthesis, floorplan, power grid, scan,
   placement, a scripted H-tree clock trunk, global and detailed routing, an ECO stage
   on the routed database, fill, DEF, netlist, GDS and the hand-off views
@@ -89,14 +91,11 @@ What was not done or rests on estimates:
   to the end without a restart.
 - The hand-off views are built by `make views` and held by `make views-check`; no
   chip-level flow has read them.
-- Four cases from a further review of the plan have no directed test yet, and were
-  not run: a range line cut short by a core reset while the source keeps sending, a
-  twiddle product of the first IFFT stage beyond 18 bits (the specification saturates
-  it), a next swath's lines arriving while the previous swath's ground lines are still
-  being produced, and one table of the scaling of every rounding step. The
-  specification's present answers are in `doc/spec.rst` (Number formats, Look IFFT)
-  and `doc/interface.rst` (Doppler input stream, Core reset, Swath control); none has
-  been judged by a test.
+- Three directed tests for cases of a further review of the plan (a core reset in
+  mid-line, first-stage twiddle saturation, a swath hand-over under a stalled output)
+  run inside the `registers` run, since the sign-off allows twelve runs. They leave out
+  a beat that arrives exactly at the reset edge, negative twiddle saturation, and
+  refusal of every configuration register but three.
 
 ## Known weaknesses
 
