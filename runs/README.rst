@@ -114,6 +114,7 @@ clock pins.
      - DRC
      - insertion SS / FF (ps)
      - skew SS / FF (ps)
+     - cell area (um2)
    * - 8
      - stock tree from the corner root, no repair
      - clock tree
@@ -124,6 +125,7 @@ clock pins.
      - not judged
      - 709 / 490
      - 188 / 157
+     - not recorded
    * - 9
      - scripted H-tree trunk to 16 taps, gates cloned at the taps, before repair
      - clock tree
@@ -134,6 +136,7 @@ clock pins.
      - not judged
      - 321 / 229
      - 50 / 45
+     - not recorded
    * - 10
      - run 9's tree on run 7's placement, setup and hold repair
      - clock tree
@@ -144,6 +147,7 @@ clock pins.
      - not judged
      - 341 / 235
      - 67 / 46
+     - not recorded
    * - 11
      - global route of run 10 with repair, global-route parasitics
      - global route
@@ -154,6 +158,7 @@ clock pins.
      - not judged
      - 297 / 193
      - 64 / 45
+     - not recorded
    * - 12
      - clean rebuild at ``68e3a87`` (8 threads): run 7's placement again, the committed tree
      - clock tree
@@ -164,6 +169,7 @@ clock pins.
      - not judged
      - 308 / 222
      - 67 / 50
+     - 16,687
    * - 13
      - global route of run 12 with repair, global-route parasitics
      - global route
@@ -174,6 +180,7 @@ clock pins.
      - not judged
      - 284 / 200
      - 65 / 50
+     - not recorded
    * - 14
      - detailed route of run 13, extracted parasitics (OpenROAD's rules)
      - detailed route
@@ -184,6 +191,7 @@ clock pins.
      - 1 (M4 spacing)
      - 252 / 175
      - 58 / 44
+     - not recorded
    * - 15
      - the first whole ``signoff run`` on run 14 with fill (``r15_first_signoff.rst``)
      - sign-off, FAIL
@@ -194,6 +202,7 @@ clock pins.
      - 1 (M4 spacing)
      - not run
      - not run
+     - 16,716 (with fill stage)
    * - 16
      - ECO on run 14 at ``1886fbf``'s script but for the reach of 50 um: ties, far clock
        sinks, setup and hold in both modes, every net routed again
@@ -205,6 +214,7 @@ clock pins.
      - 1 (M4 spacing)
      - 271 / 188
      - 78 / 57
+     - 16,734
    * - 17
      - ``make signoff`` on a clean clone: synthesis with register arrays mapped first,
        line buffers 4.32 um apart, ECO with the 80 um reach (``r17_make_signoff.rst``)
@@ -216,6 +226,7 @@ clock pins.
      - 0
      - 242 / 168
      - 67 / 47
+     - 16,716
 
 Runs 12 to 17 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); run 17's figures on the sign-off SPEF are in its
@@ -235,6 +246,7 @@ Records of the runs that decided something:
   10 and 11
 * ``r15_first_signoff.rst``: the first whole sign-off run, its seven failures and the
   fix of each
+* ``r16_eco.rst``: the ECO on run 14, and why the clock buffers' reach went to 80 um
 * ``r17_make_signoff.rst``: the clean rebuild and sign-off that passed
 * ``r17_signoff_excerpt.txt``: the sign-off command's output of run 17
 * ``signoff.csv``: run 17's figures, written by ``signoff run --record``

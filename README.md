@@ -30,27 +30,27 @@ below are run 17's.
 The block is flat, so the sign-off command's own timing is the flat timing of the
 block; there is no level above it in this repository.
 
-| target | limit | measured | run |
+| target | limit | measured | run, commit |
 |---|---|---|---|
-| sign-off command, both modes | `SIGNOFF PASS` | PASS, 28 checks; frozen, antenna, rebuilt, levels, faults, record not applicable | run 17 |
-| bench on RTL and both netlists | all runs pass | 16 of 16 on RTL, 24 of 24 on run 17's two netlists (the loop test among them); again with the review tests at `7758ebd` | run 17; `--only design,bench,coverage,mutants,gatesim` at `7758ebd` |
-| sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | run 17 |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | pass (99.8% lines, 99.5% branches); pass with 4 survivors | run 17 |
-| equivalence, RTL match | proved | equiv 6 of 6; rtl 7 of 7, 696 of 28,470 points on 20,000 random cycles | run 17 |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 62,662 (`synth_cells`) at `LANES = 2` | run 17 |
-| outline | 1.6 aspect, 54% starting utilization | die 217.296 x 138.24 um, core 212.976 x 132.84 um (aspect 1.603), 53.9% at the start | run 17, goals |
-| setup at SS, 1.125 GHz, 5% OCV, 27 ps uncertainty | not negative | +11.7 ps (`func`), shift met | run 17 |
-| hold at FF (and SS, TT), 10 ps uncertainty | not negative | +8.4 ps worst over both modes | run 17 |
-| accumulate loop setup at SS (R1) | not negative | +11.7 ps, bank read data to a merge register (merge register to itself +97.2 ps); estimate, typical-only SRAM view | run 17, `make loop-slack` |
-| insertion delay over all clk sinks | at most 350 ps | 260.0 ps at SS, 179.7 ps at FF (late arrival with the 5% derate, sign-off SPEF) | run 17, `make clock-report` |
-| skew over all clk sinks, macros included | at most 80 ps | 73.4 ps at SS, 50.5 ps at FF, over 8,959 registers and 9 macro clock pins | run 17, `make clock-report` |
-| stream port registers from the mean arrival | 30 ps (sign-off allows 44) | -9.2 to +10.1 ps at SS, -8.4 to +7.7 ps at FF over 157 registers; sign-off clocks check passes | run 17 |
-| SLVT share of cells | at most 35% | 3.4% (2,313 of 67,568 cells, fill and taps aside) | run 17, `make clock-report` |
-| static IR drop, 54 feed points a rail | at most 3% (2.5% planned) | 1.92% VDD, 1.72% VSS at 76.7 mW, TT (estimate) | run 17 |
-| signal layers, supply layers | M1 to M7, M8 and M9 | met (sign-off routing check) | run 17 |
-| DRC, LVS, antennas | clean | drc pass (62 of 308 windows, no rule beyond stock blocks'), lvs 7 of 7, no antenna rules in the kit | run 17 |
-| scan chains | 7 in clk, 1 in pclk, every chain shifts | 7 chains of 1,279 or 1,280 flops in clk and one of 86 in pclk, all 9,045 flops shifted with 0 mismatches | run 17, `make scan-shift` |
-| no control output unknown after reset | none | none on the final netlist (Icarus, four-state); the RTL is not read by Icarus | run 17, `make reset-x` |
+| sign-off command, both modes | `SIGNOFF PASS` | PASS, 28 checks; frozen, antenna, rebuilt, levels, faults, record not applicable | run 17 at `9af5d18` |
+| bench on RTL and both netlists | all runs pass | 16 of 16 on RTL, 24 of 24 on run 17's two netlists (the loop test among them); again with the review tests at `7758ebd` | run 17 at `9af5d18`; `--only design,bench,coverage,mutants,gatesim` at `7758ebd` |
+| sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | run 17 at `9af5d18` |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | pass (99.8% lines, 99.5% branches); pass with 4 survivors | run 17 at `9af5d18` |
+| equivalence, RTL match | proved | equiv 6 of 6; rtl 7 of 7, 696 of 28,470 points on 20,000 random cycles | run 17 at `9af5d18` |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 62,662 (`synth_cells`) at `LANES = 2` | run 17 at `9af5d18` |
+| outline | 1.6 aspect, 54% starting utilization | die 217.296 x 138.24 um, core 212.976 x 132.84 um (aspect 1.603), 53.9% at the start | run 17 at `9af5d18`, goals |
+| setup at SS, 1.125 GHz, 5% OCV, 27 ps uncertainty | not negative | +11.7 ps (`func`), shift met | run 17 at `9af5d18` |
+| hold at FF (and SS, TT), 10 ps uncertainty | not negative | +8.4 ps worst over both modes | run 17 at `9af5d18` |
+| accumulate loop setup at SS (R1) | not negative | +11.7 ps, bank read data to a merge register (merge register to itself +97.2 ps); estimate, typical-only SRAM view | run 17 at `9af5d18`, `make loop-slack` |
+| insertion delay over all clk sinks | at most 350 ps | 260.0 ps at SS, 179.7 ps at FF (late arrival with the 5% derate, sign-off SPEF) | run 17 at `9af5d18`, `make clock-report` |
+| skew over all clk sinks, macros included | at most 80 ps | 73.4 ps at SS, 50.5 ps at FF, over 8,959 registers and 9 macro clock pins | run 17 at `9af5d18`, `make clock-report` |
+| stream port registers from the mean arrival | 30 ps (sign-off allows 44) | -9.2 to +10.1 ps at SS, -8.4 to +7.7 ps at FF over 157 registers; sign-off clocks check passes | run 17 at `9af5d18` |
+| SLVT share of cells | at most 35% | 3.4% (2,313 of 67,568 cells, fill and taps aside) | run 17 at `9af5d18`, `make clock-report` |
+| static IR drop, 54 feed points a rail | at most 3% (2.5% planned) | 1.92% VDD, 1.72% VSS at 76.7 mW, TT (estimate) | run 17 at `9af5d18` |
+| signal layers, supply layers | M1 to M7, M8 and M9 | met (sign-off routing check) | run 17 at `9af5d18` |
+| DRC, LVS, antennas | clean | drc pass (62 of 308 windows, no rule beyond stock blocks'), lvs 7 of 7, no antenna rules in the kit | run 17 at `9af5d18` |
+| scan chains | 7 in clk, 1 in pclk, every chain shifts | 7 chains of 1,279 or 1,280 flops in clk and one of 86 in pclk, all 9,045 flops shifted with 0 mismatches | run 17 at `9af5d18`, `make scan-shift` |
+| no control output unknown after reset | none | none on the final netlist (Icarus, four-state); the RTL is not read by Icarus | run 17 at `9af5d18`, `make reset-x` |
 
 Figures that rest on the SRAMs' typical-only timing views (paths into and out of the
 macros, the accumulate loop among them) and on their stated power are estimates.
