@@ -93,3 +93,9 @@ load_ff = 10.0
 [[goal]]
 figure = "bench_line_cycles"
 max = 272
+
+# outline at 54% starting utilization and an aspect of 1.6, fixed at RTL freeze:
+# die 217.296 x 138.240 um
+[[goal]]
+figure = "die_area_um2"
+max = 30040
