@@ -95,12 +95,14 @@ include flow/finish.mk
 include flow/checks.mk
 include flow/views.mk
 include flow/signoff.mk
+include flow/bench.mk
 
-# continuous integration: the bench on the rtl, then the flow through placement with its
+# continuous integration: the bench on the rtl, its bound invariants, then the flow through placement with its
 # own checks and the sign-off tool's early constraint checks on the placed database
 SIGNOFF = signoff run signoff/mld.toml
 .PHONY: ci
 ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
+	$(MAKE) invariants invariants-fails
 	$(MAKE) place report check check-fails
 	$(SIGNOFF) --early $(BUILD_DIR)/place.odb --out build/signoff-early -j 4

@@ -17,6 +17,15 @@ package mld_bench_pkg;
 
   typedef enum int {write_position, write_window, read_window, read_position, write_start} access_kind;
 
+  // one APB transfer with its expected answer; data is the expected read data of a read
+  typedef struct {
+    bit write;
+    logic [11:0] address;
+    logic [31:0] data;
+    bit error;
+    bit check;
+  } apb_transfer;
+
   class mld_bench;
     virtual mld_bench_if bus;
     string test;
@@ -67,6 +76,8 @@ package mld_bench_pkg;
     bit [63:0] coefficient_shadow[2 * phases];
     bit coefficient_shadow_known[2 * phases];
     bit [63:0] kernel_table[2 * phases];
+    int apb_wait_least;
+    int apb_wait_most;
 
     function new(virtual mld_bench_if bus);
       this.bus = bus;
@@ -101,6 +112,8 @@ package mld_bench_pkg;
       watch_done = 1'b0;
       apb_setup_seen = 1'b0;
       apb_accesses = 0;
+      apb_wait_least = 1 << 30;
+      apb_wait_most = 0;
       irq_enable_shadow = 0;
       foreach (window_shadow_known[i])
         window_shadow_known[i] = 1'b0;
@@ -204,8 +217,8 @@ package mld_bench_pkg;
               fail($sformatf("TUSER mismatch in ground line %0d beat %0d: expected %0d, seen %0d", expected.line, expected.beat, expected.user, seen_m_user));
             if (expected.last)
               line_end_cycle.push_back(cycle);
-            if (line_end_stalls && expected.beat == 12 + expected.line % 2)
-              ready_stall_until = cycle + 40 + (expected.line / 2) % 4;
+            if (line_end_stalls && expected.beat == 12 + expected.line % 3)
+              ready_stall_until = cycle + 40 + (expected.line / 3) % 4;
           end
         end
         else if (seen_m_valid && bus.rst_n) begin
@@ -277,6 +290,62 @@ package mld_bench_pkg;
       read_data = seen_prdata;
       error = seen_pslverr;
       apb_accesses++;
+      count_wait_states(waited);
+      bus.psel <= 1'b0;
+      bus.penable <= 1'b0;
+      bus.pwrite <= 1'b0;
+    endtask
+
+    function void count_wait_states(int waited);
+      if (waited < apb_wait_least)
+        apb_wait_least = waited;
+      if (waited > apb_wait_most)
+        apb_wait_most = waited;
+    endfunction
+
+    function apb_transfer transfer(input bit write, input logic [11:0] address, input logic [31:0] data, input bit error = 1'b0,
+                                   input bit check = 1'b1);
+      apb_transfer result;
+      result.write = write;
+      result.address = address;
+      result.data = data;
+      result.error = error;
+      result.check = check;
+      return result;
+    endfunction
+
+    // Transfers back to back: psel stays high, and each setup phase follows
+    // the previous transfer's completing edge directly.
+    task apb_burst(apb_transfer transfers[$], input string what);
+      int waited;
+      @(posedge bus.pclk);
+      foreach (transfers[i]) begin
+        bus.psel <= 1'b1;
+        bus.penable <= 1'b0;
+        bus.pwrite <= transfers[i].write;
+        bus.paddr <= transfers[i].address;
+        bus.pwdata <= transfers[i].write ? transfers[i].data : 32'h0;
+        @(posedge bus.pclk);
+        bus.penable <= 1'b1;
+        waited = 0;
+        forever begin
+          @(posedge bus.pclk);
+          if (seen_pready)
+            break;
+          waited++;
+          if (waited > 400) begin
+            fail($sformatf("%s: transfer %0d to %h got no pready", what, i, transfers[i].address));
+            break;
+          end
+        end
+        apb_accesses++;
+        count_wait_states(waited);
+        if (seen_pslverr !== transfers[i].error)
+          fail($sformatf("%s: transfer %0d, %s of %h, pslverr %0d, expected %0d", what, i, transfers[i].write ? "write" : "read",
+                         transfers[i].address, seen_pslverr, transfers[i].error));
+        if (!transfers[i].write && transfers[i].check && seen_prdata !== transfers[i].data)
+          fail($sformatf("%s: transfer %0d, read of %h returned %h, expected %h", what, i, transfers[i].address, seen_prdata, transfers[i].data));
+      end
       bus.psel <= 1'b0;
       bus.penable <= 1'b0;
       bus.pwrite <= 1'b0;
@@ -1097,9 +1166,10 @@ package mld_bench_pkg;
         repeat (2500 + 700 * stall) @(posedge bus.clk);
       end
 
-      // m_axis_tready low for 40 to 43 cycles once beat 12 or 13 of a line is
-      // taken, so the last beat waits in the skid buffer or the last column
-      // waits for the output. The length steps by one cycle from line to line.
+      // m_axis_tready low for 40 to 43 cycles once beat 12, 13 or 14 of a line
+      // is taken, so the last beat waits in the skid buffer, the last column
+      // waits for the output, or the next line's first beat meets the last one
+      // still offered. The length steps by one cycle from line to line.
       ready_percent = 100;
       line_end_stalls = 1'b1;
       $display("line end stalls from ground line %0d", output_taken / line_beats);
@@ -1244,6 +1314,7 @@ package mld_bench_pkg;
     task run_registers();
       swath sw;
       logic [11:0] unmapped[8];
+      apb_transfer burst[$];
       reset_both();
 
       // reset values, and address bits 1 and 0 ignored
@@ -1319,6 +1390,34 @@ package mld_bench_pkg;
       coefficient_shadow[10] = 64'h5555666611112222;
       coefficient_shadow_known[10] = 1'b1;
 
+      // back to back, with a refused transfer between good ones
+      burst.delete();
+      burst.push_back(transfer(1'b1, address_position, 32'h13579BDF));
+      burst.push_back(transfer(1'b0, address_position, 32'h13579BDF));
+      burst.push_back(transfer(1'b1, address_position, 32'h2468ACE0));
+      burst.push_back(transfer(1'b1, address_step, 32'h0F0E0D0C));
+      burst.push_back(transfer(1'b0, address_position, 32'h2468ACE0));
+      burst.push_back(transfer(1'b0, address_step, 32'h0F0E0D0C));
+      burst.push_back(transfer(1'b0, address_id, identifier));
+      burst.push_back(transfer(1'b0, 12'h030, 32'h0, 1'b1));
+      burst.push_back(transfer(1'b0, address_step, 32'h0F0E0D0C));
+      burst.push_back(transfer(1'b1, 12'hC00, 32'hFFFFFFFF, 1'b1));
+      burst.push_back(transfer(1'b1, address_window + 12'd28, 32'h0000BEEF));
+      burst.push_back(transfer(1'b0, address_window + 12'd28, 32'h0000BEEF));
+      burst.push_back(transfer(1'b0, address_window + 12'd32, {16'h0, window_shadow[8]}));
+      burst.push_back(transfer(1'b1, address_coefficient + 12'(8 * 20), 32'hA1A2A3A4));
+      burst.push_back(transfer(1'b1, address_coefficient + 12'(8 * 20 + 4), 32'hB1B2B3B4));
+      burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * 20), 32'hA1A2A3A4));
+      burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * 20 + 4), 32'hB1B2B3B4));
+      burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * 127 + 4), 32'hFEDCBA98));
+      burst.push_back(transfer(1'b0, address_offsets, 32'h12345678));
+      burst.push_back(transfer(1'b1, address_status, 32'hF));
+      burst.push_back(transfer(1'b0, address_status, 32'h0));
+      apb_burst(burst, "back to back");
+      window_shadow[7] = 16'hBEEF;
+      coefficient_shadow[20] = 64'hB1B2B3B4A1A2A3A4;
+      coefficient_shadow_known[20] = 1'b1;
+
       // unmapped addresses answer with pslverr, read 0 and change nothing
       unmapped = '{12'h02C, 12'h030, 12'h3FC, 12'h500, 12'h7FC, 12'hC00, 12'hC04, 12'hFFC};
       foreach (unmapped[i]) begin
@@ -1372,6 +1471,22 @@ package mld_bench_pkg;
       expect_register(address_range_lines, 3);
       expect_register(address_id, identifier);
       write_register(address_id, 0);
+
+      // refusals and allowed accesses back to back while busy
+      burst.delete();
+      burst.push_back(transfer(1'b1, address_shift, 32'h9, 1'b1));
+      burst.push_back(transfer(1'b0, address_shift, 32'h2));
+      burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * 20), 32'h0, 1'b1, 1'b0));
+      burst.push_back(transfer(1'b0, address_window + 12'd28, 32'h0000BEEF));
+      burst.push_back(transfer(1'b1, address_window + 12'd28, 32'h00001234, 1'b1));
+      burst.push_back(transfer(1'b0, address_irq_enable, status_done));
+      burst.push_back(transfer(1'b1, address_control, 32'h1, 1'b1));
+      burst.push_back(transfer(1'b0, address_status, status_busy));
+      burst.push_back(transfer(1'b1, address_coefficient + 12'(8 * 20 + 4), 32'h0, 1'b1));
+      burst.push_back(transfer(1'b0, address_window + 12'd28, 32'h0000BEEF));
+      burst.push_back(transfer(1'b0, address_id, identifier));
+      apb_burst(burst, "back to back while busy");
+      $display("registers: %0d to %0d wait states an APB transfer", apb_wait_least, apb_wait_most);
       expect_register(address_irq_enable, status_done);
       expect_register(address_status, status_busy);
       @(negedge bus.clk);
@@ -1517,6 +1632,67 @@ package mld_bench_pkg;
       if (status[3] !== 1'b1)
         fail($sformatf("line of %0d cut bins and %0d new ones with TLAST on bin %0d, FRAME_ERR not set (STATUS %h)", leftover, doppler_bins - leftover, leftover - 1, status));
       finish_swath(shifted, status_frame_error);
+
+      // beats taken at the very edge that samples the reset
+      reset_at_handshake(1'b0);
+      reset_at_handshake(1'b1);
+    endtask
+
+    // The core reset is sampled low at an edge where both streams hand over a
+    // beat, or where the input takes bin 255 with TLAST. The output beat must
+    // be the right one, the input beat is lost, and the next swath starts clean.
+    task reset_at_handshake(input bit line_end);
+      swath sw;
+      swath fresh;
+      longint start;
+      longint taken;
+      longint accepted;
+      sw = new_swath(12, 12, 3, 32'h00300000, 32'h00100000, 32'h0, 32'h8040C000);
+      fill_random(sw, 20000);
+      set_irq_enable(status_done);
+      prepare(sw);
+      start_swath(sw);
+      start = cycle;
+      while (!(input_accepted > 5 * doppler_bins && output_taken > 0)) begin
+        @(posedge bus.clk);
+        if (cycle - start > 40000) begin
+          fail("swath made no progress before the reset at a handshake");
+          $finish;
+        end
+      end
+      start = cycle;
+      do begin
+        @(negedge bus.clk);
+        if (cycle - start > 20000) begin
+          fail($sformatf("no cycle found with %s", line_end ? "bin 255 taken" : "a beat taken on both streams"));
+          $finish;
+        end
+      end
+      while (!(bus.s_axis_tvalid && bus.s_axis_tready && (line_end ? bus.s_axis_tlast : (bus.m_axis_tvalid && bus.m_axis_tready))));
+      taken = output_taken;
+      accepted = input_accepted;
+      bus.rst_n = 1'b0;
+
+      // the reset acts from the cycle after the edge that samples it
+      #(0.1);
+      if (bus.s_axis_tready !== 1'b1 || (!line_end && bus.m_axis_tvalid !== 1'b1))
+        fail($sformatf("s_axis_tready %0d, m_axis_tvalid %0d, dropped in the cycle that samples the core reset", bus.s_axis_tready, bus.m_axis_tvalid));
+      @(negedge bus.clk);
+      $display("reset_mid_line: core reset sampled with input beat %0d%s and output beat %0d%s taken at the same edge",
+               accepted, line_end ? " (bin 255)" : "", taken, (output_taken > taken) ? "" : " not");
+      if (!line_end && output_taken != taken + 1)
+        fail("output beat offered with m_axis_tready at the edge that samples the reset was not taken");
+      bus.rst_n = 1'b1;
+      irq_enable_shadow = 0;
+      watch_done = 1'b0;
+      expect_register(address_status, 32'h0);
+
+      fresh = new_swath(10, 10, 4, 32'h00348000, 32'h000F0000, 32'h00000800, 32'h10305070);
+      fill_random(fresh, 25000);
+      set_irq_enable(status_done);
+      prepare(fresh);
+      start_swath(fresh);
+      finish_swath(fresh);
     endtask
 
     // Look 0 carries I = Q = 32767 at position 8 and -32767 at position 40,
@@ -1550,12 +1726,115 @@ package mld_bench_pkg;
             largest = longint'(sw.beat_data[i][16 * x +: 16]);
       $display("twiddle_saturation: largest expected output pixel %0d", largest);
       finish_swath(sw);
+      run_negative_twiddles();
+    endtask
+
+    // IFFT input of look positions 0 to 63 that drives stage s to its low limit.
+    // The pattern repeats every 2h positions, so stages 0 to s - 1 pass it on
+    // unchanged. Stages 0 to 3 rotate x - y = -262143 + j 262143 by 45 and
+    // 135 degrees, past the limit in the real and the imaginary part. Stages 4
+    // and 5 have no such twiddle, and halving -262143 meets -131072 exactly.
+    function bit [31:0] saturating_bin(int stage, int position);
+      int span;
+      int index;
+      span = 32 >> stage;
+      index = position % (2 * span);
+      if (stage <= 3) begin
+        if (index == span / 4 || index == 3 * span / 4)
+          return pack_sample(-32768, 32767);
+        if (index == span + span / 4 || index == span + 3 * span / 4)
+          return pack_sample(32767, -32768);
+      end
+      else begin
+        if (index == 0)
+          return pack_sample(-32768, 0);
+        if (index == span)
+          return pack_sample(32767, 0);
+      end
+      return 32'h0;
+    endfunction
+
+    // Every look of the swath is weighted by 0xFFFF, so bins of 32767 and
+    // -32768 weigh in at the 18-bit limits. Lines 0 to 5 carry stage r in look
+    // 0, line 6 stages 0 to 3 in its four looks and line 7 stages 4 and 5 in
+    // looks 0 and 1. Ground line n is range line n through a unit kernel.
+    task run_negative_twiddles();
+      swath sw;
+      int stage;
+      longint largest;
+      sw = new_swath(8, 8, 7, 32'h0, 32'h00100000, 32'h0, 32'hC0804000);
+      for (int i = 0; i < points; i++)
+        sw.window[i] = 16'hFFFF;
+      for (int r = 0; r < sw.range_lines; r++)
+        for (int l = 0; l < looks; l++)
+          for (int i = 0; i < points; i++) begin
+            if (r < 6)
+              stage = (l == 0) ? r : -1;
+            else if (r == 6)
+              stage = l;
+            else
+              stage = (l < 2) ? 4 + l : -1;
+            sw.range_data[r * doppler_bins + points * l + i] = (stage < 0) ? pack_sample(data_random.noise(2000), data_random.noise(2000))
+                                                                           : saturating_bin(stage, i);
+          end
+      prepare(sw);
+      start_swath(sw);
+      for (int s = 0; s < 6; s++) begin
+        $display("twiddle_saturation: stage %0d lowest twiddle product %0d, %0d products at -131072 after the limit", s, sw.twiddle_lowest[s], sw.twiddle_at_low_limit[s]);
+        if (s <= 3 && sw.twiddle_lowest[s] >= -131072)
+          fail($sformatf("stimulus drives no twiddle product of stage %0d below -131072 (lowest %0d)", s, sw.twiddle_lowest[s]));
+        if (sw.twiddle_at_low_limit[s] == 0)
+          fail($sformatf("stimulus leaves no twiddle product of stage %0d at -131072", s));
+      end
+
+      // saturated products must reach the pixels, so no look sum or pixel is clamped
+      largest = 0;
+      foreach (sw.beat_data[i])
+        for (int x = 0; x < 4; x++)
+          if (longint'(sw.beat_data[i][16 * x +: 16]) > largest)
+            largest = longint'(sw.beat_data[i][16 * x +: 16]);
+      $display("twiddle_saturation: low limit in every stage, largest expected pixel %0d, %0d saturated look sums", largest, sw.saturated_sums);
+      if (largest >= 65535 || sw.saturated_sums != 0)
+        fail($sformatf("negative twiddle stimulus clamps a pixel or a look sum (largest pixel %0d, %0d saturated sums)", largest, sw.saturated_sums));
+      finish_swath(sw);
+    endtask
+
+    // Writes to every setting and table register, and reads of every
+    // coefficient half, each answered with pslverr while busy. The settings
+    // and the window then read as before.
+    task refuse_every_setting(swath current, swath next);
+      apb_transfer burst[$];
+      logic [11:0] address[8];
+      logic [31:0] value[8];
+      logic [31:0] kept[8];
+      address = '{address_control, address_range_lines, address_ground_lines, address_shift, address_position, address_step,
+                  address_step_change, address_offsets};
+      value = '{32'h1, next.range_lines, next.ground_lines, ~current.shift, ~current.position, next.step, ~current.step_change, next.offsets};
+      kept = '{32'h0, current.range_lines, current.ground_lines, current.shift, current.position, current.step, current.step_change, current.offsets};
+      foreach (address[i])
+        burst.push_back(transfer(1'b1, address[i], value[i], 1'b1));
+      for (int i = 0; i < points; i++)
+        burst.push_back(transfer(1'b1, address_window + 12'(4 * i), {16'h0, ~window_shadow[i]}, 1'b1));
+      for (int w = 0; w < 2 * phases; w++) begin
+        burst.push_back(transfer(1'b1, address_coefficient + 12'(8 * w), 32'(w * 2654435761), 1'b1));
+        burst.push_back(transfer(1'b1, address_coefficient + 12'(8 * w + 4), ~32'(w * 2654435761), 1'b1));
+        burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * w), 32'h0, 1'b1, 1'b0));
+        burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * w + 4), 32'h0, 1'b1, 1'b0));
+      end
+      apb_burst(burst, "refusals while busy");
+      burst.delete();
+      foreach (address[i])
+        burst.push_back(transfer(1'b0, address[i], kept[i]));
+      for (int i = 0; i < points; i++)
+        burst.push_back(transfer(1'b0, address_window + 12'(4 * i), {16'h0, window_shadow[i]}));
+      apb_burst(burst, "settings after the refusals");
     endtask
 
     // swath B's first line waits while swath A ends under a long output stall
     task run_swath_handover();
       swath first;
       swath second;
+      apb_transfer burst[$];
       input_beat beat;
       logic [31:0] status;
       longint stall_start;
@@ -1565,6 +1844,7 @@ package mld_bench_pkg;
       first = new_swath(128, 128, 3, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
       fill_random(first, 16000);
       prepare(first);
+      load_coefficient_word(126, 64'h7654321089ABCDEF);
       start_swath(first);
       second = new_swath(20, 24, 4, 32'h00348000, 32'h000F0000, 32'h00000800, 32'h10305070);
       fill_random(second, 25000);
@@ -1589,14 +1869,8 @@ package mld_bench_pkg;
       hold_watch = 1'b1;
       $display("swath_handover: output stalled at cycle %0d after %0d ground lines, swath A input done at cycle %0d", stall_start, (output_taken - taken_before) / line_beats, cycle);
 
-      // refusals while A runs
-      expect_refused(1'b1, address_range_lines, second.range_lines);
-      expect_refused(1'b1, address_offsets, second.offsets);
-      expect_refused(1'b1, address_step, second.step);
-      expect_refused(1'b1, address_control, 32'h1);
-      expect_register(address_range_lines, first.range_lines);
-      expect_register(address_offsets, first.offsets);
-      expect_register(address_step, first.step);
+      // every setting and table register refused while A runs
+      refuse_every_setting(first, second);
       expect_register(address_status, status_busy);
       while (cycle - stall_start < 8000)
         @(posedge bus.clk);
@@ -1608,6 +1882,21 @@ package mld_bench_pkg;
       @(negedge bus.clk);
       ready_stall_until = 0;
       finish_swath(first);
+
+      // coefficients and the held lower half untouched by the refused writes
+      burst.delete();
+      for (int w = 0; w < 2 * phases; w++)
+        if (coefficient_shadow_known[w]) begin
+          burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * w), coefficient_shadow[w][31:0]));
+          burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * w + 4), coefficient_shadow[w][63:32]));
+        end
+      apb_burst(burst, "coefficients after the refused writes");
+      write_register(address_coefficient + 12'(8 * 125 + 4), 32'h5555AAAA);
+      expect_register(address_coefficient + 12'(8 * 125), 32'h89ABCDEF);
+      expect_register(address_coefficient + 12'(8 * 125 + 4), 32'h5555AAAA);
+      coefficient_shadow[125] = 64'h5555AAAA89ABCDEF;
+      coefficient_shadow_known[125] = 1'b1;
+
       repeat (300) @(posedge bus.clk);
       if (bus.s_axis_tvalid !== 1'b1 || input_queue.size() != doppler_bins)
         fail($sformatf("swath B line 0 not held: %0d of 256 beats left, tvalid %0d", input_queue.size(), bus.s_axis_tvalid));

@@ -209,6 +209,8 @@ package mld_model_pkg;
     int unknown_coefficients;
     longint stage_peak[6];
     int stage_saturated[6];
+    longint twiddle_lowest[6];
+    int twiddle_at_low_limit[6];
 
     longint real_part[points];
     longint imag_part[points];
@@ -239,13 +241,17 @@ package mld_model_pkg;
     endfunction
 
     // butterfly output before and after the 18-bit limit
-    function longint stage_limit(int stage, longint value);
+    function longint stage_limit(int stage, longint value, bit twiddle = 1'b0);
       longint magnitude;
       magnitude = (value < 0) ? -value : value;
       if (magnitude > stage_peak[stage])
         stage_peak[stage] = magnitude;
       if (sat(value, 18) != value)
         stage_saturated[stage]++;
+      if (twiddle && value < twiddle_lowest[stage])
+        twiddle_lowest[stage] = value;
+      if (twiddle && sat(value, 18) == -131072)
+        twiddle_at_low_limit[stage]++;
       return sat(value, 18);
     endfunction
 
@@ -273,8 +279,8 @@ package mld_model_pkg;
             d_imag = x_imag - y_imag;
             real_part[block + n] = stage_limit(stage, rhe((x_real + y_real) * 16384, 15));
             imag_part[block + n] = stage_limit(stage, rhe((x_imag + y_imag) * 16384, 15));
-            real_part[block + n + span] = stage_limit(stage, rhe(d_real * w_real - d_imag * w_imag, 15));
-            imag_part[block + n + span] = stage_limit(stage, rhe(d_real * w_imag + d_imag * w_real, 15));
+            real_part[block + n + span] = stage_limit(stage, rhe(d_real * w_real - d_imag * w_imag, 15), 1'b1);
+            imag_part[block + n + span] = stage_limit(stage, rhe(d_real * w_imag + d_imag * w_real, 15), 1'b1);
           end
         end
       end
@@ -364,6 +370,8 @@ package mld_model_pkg;
       foreach (stage_peak[i]) begin
         stage_peak[i] = 0;
         stage_saturated[i] = 0;
+        twiddle_lowest[i] = 0;
+        twiddle_at_low_limit[i] = 0;
       end
       foreach (saturated_lanes[i])
         saturated_lanes[i] = 0;

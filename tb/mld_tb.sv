@@ -53,6 +53,42 @@ module mld_tb;
     join_none
   end
 
+  // APB transfers, as the bench drives them and as the block answers them
+  logic apb_started = 1'b0;
+
+  always @(posedge bus.pclk)
+    apb_started <= bus.presetn;
+
+  apb_setup_first: assert property (@(posedge bus.pclk) disable iff (!bus.presetn || !apb_started)
+    $rose(bus.psel) |-> !bus.penable)
+    else $error("APB: psel rose together with penable");
+
+  apb_access_follows_setup: assert property (@(posedge bus.pclk) disable iff (!bus.presetn || !apb_started)
+    bus.psel && !bus.penable |=> bus.psel && bus.penable)
+    else $error("APB: setup phase not followed by an access phase");
+
+  apb_held_while_waiting: assert property (@(posedge bus.pclk) disable iff (!bus.presetn || !apb_started)
+    bus.psel && bus.penable && !bus.pready |=> bus.psel && bus.penable && $stable(bus.paddr) && $stable(bus.pwrite) && $stable(bus.pwdata))
+    else $error("APB: transfer changed or dropped during a wait state");
+
+  apb_enable_with_select: assert property (@(posedge bus.pclk) disable iff (!bus.presetn || !apb_started)
+    bus.penable |-> bus.psel)
+    else $error("APB: penable without psel");
+
+  apb_access_ends: assert property (@(posedge bus.pclk) disable iff (!bus.presetn || !apb_started)
+    bus.psel && bus.penable && bus.pready |=> !bus.penable)
+    else $error("APB: access phase went on after pready");
+
+  // pready ends an access phase and nothing else, and never the first cycle
+  // of one, since every answer comes back through the request handshake
+  apb_ready_in_access: assert property (@(posedge bus.pclk) disable iff (!bus.presetn || !apb_started)
+    bus.pready |-> bus.psel && bus.penable)
+    else $error("APB: pready outside an access phase");
+
+  apb_no_stale_ready: assert property (@(posedge bus.pclk) disable iff (!bus.presetn || !apb_started)
+    bus.psel && bus.penable && $past(bus.psel && !bus.penable) |-> !bus.pready)
+    else $error("APB: pready in the first cycle of an access phase");
+
   initial begin
     mld_bench bench;
     bench = new(bus);
