@@ -1,9 +1,57 @@
 mld integration notes
 =====================
 
-``mld`` is a flat hard block. The chip places two copies, one per polarization, each
-fed by its own azimuth compressor and feeding the output formatter across a channel.
-Ports, registers and their behaviour are in ``doc/interface.rst``.
+``mld`` is a flat hard block of 217.296 um by 138.24 um. The chip places two
+instances, one per polarization, each fed by its own azimuth compressor on its west
+side and feeding the output formatter across a channel on its east side. Ports,
+registers and their behaviour are specified in ``doc/interface.rst``. The figures
+below are those of run 17 (``runs/r17_make_signoff.rst``).
+
+Placement
+---------
+
+The Doppler input is on the west edge, the pixel output on the east edge, and the
+APB, interrupt, reset, scan and clock pins on the south edge, with ``clk`` 4.14 um
+from the southwest corner. The north edge has no pins. Only the orientation ``N``
+(R0) keeps all of these sides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - orientation
+     - Doppler input
+     - pixel output
+     - APB and ``clk``
+   * - ``N``
+     - west
+     - east
+     - south, ``clk`` at the southwest corner
+   * - ``FS`` (mirrored about the x axis)
+     - west
+     - east
+     - north, ``clk`` at the northwest corner
+   * - ``FN`` (mirrored about the y axis)
+     - east
+     - west
+     - south, ``clk`` at the southeast corner
+   * - ``S`` (rotated by 180 degrees)
+     - east
+     - west
+     - north, ``clk`` at the northeast corner
+
+The rotations by 90 degrees put the stream pins on the north and south edges. The
+second instance is therefore placed in ``N`` as well, translated from the first and
+not mirrored, for example stacked north of it with the west edges aligned. Its pins
+keep the offsets of the table below, and the chip's clock spine needs a drop at the
+southwest corner of each instance.
+
+The abstract obstructs M1 to M9 over the outline, so the chip routes no signal across
+the block. The supply pins are the block's M9 straps.
+
+Pins
+----
+
+.. include:: integration_pins.rst
 
 Clocks and resets
 -----------------
@@ -24,11 +72,31 @@ Clocks and resets
      - south edge
      - asynchronous to ``clk``
 
-The block's insertion delay on ``clk`` is at most 350 ps, so that it balances with the
-azimuth compressor and the output formatter. Both resets are synchronous and active
-low. At power-up ``presetn`` must be asserted before or together with ``rst_n`` and held
-for at least two ``pclk`` cycles, because the ``clk``-side responder of the register
-interface is outside ``rst_n`` and takes its state from the APB side.
+The insertion delay of ``clk`` from the pin to the block's sinks is limited to
+350 ps and its skew to 80 ps, so that the block balances with the azimuth compressor
+and the output formatter. Measured with ``make clock-report`` on the final database
+and the sign-off extraction of run 17 (late arrival with the 5% derate, over 8,959
+registers and the 9 macro clock pins):
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - insertion delay
+     - skew
+   * - SS
+     - 260.0 ps
+     - 73.4 ps
+   * - FF
+     - 179.7 ps
+     - 50.5 ps
+
+Both resets are synchronous and active low, so both clocks must run while a reset is
+asserted. At power-up ``presetn`` must be asserted before or together with ``rst_n``
+and held for at least two ``pclk`` cycles, because the ``clk``-side responder of the
+register interface is outside ``rst_n`` and takes its state from the APB side. The
+window table and the coefficient macro are not reset, so software loads them after
+power-up before the first ``CTRL.START``.
 
 Port timing
 -----------
@@ -59,33 +127,74 @@ Budgets count from the mean clock arrival at the block's registers.
      - 444 ps in functional mode, 5 ns in shift mode
      - ``BUFx2_ASAP7_75t_R``, 10 fF
 
+In the handed-off constraints every budget is counted from the clock pin of one named
+register, the one nearest the mean arrival at both SS and FF (``-reference_pin``).
+In run 17 these registers lie within 0.2 ps of the mean. The constraints therefore
+hold for the block's netlist and parasitics as handed off, and must be written again
+by ``make views`` after any change of the layout.
+
 Test
 ----
 
 ``scan_en`` is the shift enable of eight chains and the test enable of every clock
-gate, and must be 0 in functional mode. Chain ``i`` runs from ``scan_in[i]`` to
-``scan_out[i]``. Chains 0 to 6 are clocked by ``clk`` and chain 7 by ``pclk``, both at
-100 MHz in shift mode. Every flip-flop is an ``SDFH``, whose output is inverted, so a
-chain inverts the shifted data once for every flip-flop on it.
+gate. The chip must hold it at 0 in functional mode, by case analysis in its
+functional constraints as well, because the timing models keep its arcs for the shift
+mode. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and both clocks shift at
+100 MHz.
+
+.. list-table::
+   :header-rows: 1
+
+   * - chain
+     - clock
+     - flip-flops
+     - data at ``scan_out``
+   * - 0
+     - ``clk``
+     - 1,279
+     - inverted
+   * - 1 to 6
+     - ``clk``
+     - 1,280 each
+     - as shifted in
+   * - 7
+     - ``pclk``
+     - 86
+     - as shifted in
+
+Every flip-flop is an ``SDFH``, whose output is inverted, so a chain inverts the
+shifted data once for every flip-flop on it. In shift mode ``scan_en`` is timed against
+both clocks, and the block repairs hold on its paths to the ``clk`` registers for an
+enable that changes on a ``pclk`` edge.
 
 Power
 -----
 
-The block's supplies are ``VDD`` and ``VSS`` on M9 straps at a pitch of 10.8 um. The
-chip feeds them from bumps every 50 um, and the block's own static drop is held to
-2.5% of the supply, leaving 0.5% of the 3% limit to the chip's grid. M8 and M9 carry
-power only, and signals stay on M1 to M7.
+On the sustained workload at TT the block draws 76.7 mW, of which 36.5 mW are in the
+SRAM macros, 12.0 mW in the clock network and 1.2 mW are leakage. The macro share rests
+on the macros' Liberty and the power stated for them (1.6 mW a corner-turn bank and
+0.8 mW each other macro), so the figure is an estimate. Two instances draw about
+153 mW.
 
-In shift mode ``scan_en`` is timed against both clocks, and the block repairs hold on
-its paths to the ``clk`` registers for an enable that changes on a ``pclk`` edge. The
-IR analysis takes the chip's bumps on a grid centred on the block (``doc/spec.rst``,
-Power grid). A bump array that falls otherwise changes the drop and must be analysed
-at the chip level.
+The block's supplies are ``VDD`` and ``VSS`` on M9 straps at a pitch of 10.8 um. The
+static drop limit of 3% of the supply is shared out as 2.5% for the block and 0.5% for
+the chip's grid. The block's analysis assumes the chip's bumps every 50 um in both
+directions on a grid centred on the die, with the ``VDD`` and ``VSS`` columns 25 um
+apart (``VDD`` columns at x = 46.1, 96.1, 146.1 and 196.1 um, ``VSS`` columns at
+x = 21.1, 71.1, 121.1 and 171.1 um, rows at y = 19.12, 69.12 and 119.12 um), which gives
+12 bumps a rail. Each rail is fed at three points on every strap of that rail under
+each of its 16 um pads, 54 points a rail. ``scripts/bump_sources.py`` writes these
+points from the grid's DEF into ``signoff/mld.sources.toml``. On this grid the static
+drop is 1.92% on ``VDD`` and 1.72% on ``VSS``, an estimate for the reason above. A bump
+array that falls otherwise changes the drop, and the chip must then analyse it with
+its own bumps.
 
 Hand-off views
 --------------
 
-``make views`` writes the views into ``build/mld/views`` from the final database.
+``make views`` writes the views into ``build/mld/views`` from the final database, and
+``make views-commit`` copies the small ones into ``views/``. Every sign-off compares the
+committed views with the ones it built (``[[rebuilt]]`` in ``signoff/mld.toml``).
 
 .. list-table::
    :header-rows: 1
@@ -97,10 +206,10 @@ Hand-off views
      - ``mld.gds``
      - cells as instances, the SRAM macros empty (the kit has no layout for them)
    * - abstract
-     - ``mld.lef``
+     - ``mld.lef``, committed
      - pins on M4 and M5, supplies on the M9 straps, M1 to M9 obstructed
    * - timing
-     - ``mld_SS.lib``, ``mld_FF.lib``
+     - ``mld_SS.lib``, ``mld_FF.lib``, committed
      - one corner per file, written with the clock ports driven ideally and without
        derates, so that the chip applies its own
    * - netlist
@@ -110,13 +219,51 @@ Hand-off views
      - ``mld.spef``
      - one extraction serves both corners, since the kit has one set of rules
    * - constraints
-     - ``mld_func.sdc``, ``mld_shift.sdc``
-     - the block's own, read with ``clock_tree_built`` set to 1
+     - ``mld_func.sdc``, ``mld_shift.sdc``, committed
+     - the block's own, with every written reason, sourcing no file
 
-The constraints source the sign-off tool's ``sdc.tcl`` for the mean register arrival
-from which the port budgets count. Read at the chip level they count the budgets from
-the block's registers as the chip's netlist places them. The timing models give
-``scan_en`` an arc for the shift mode, so the chip must hold it at 0 by case analysis
-in its functional mode. Before the chip's clock tree is built, load one corner at a
-time or propagate the clocks, because OpenSTA subtracts the models' internal clock
-latency of the last corner read from ideal clocks.
+``make views-check`` fails on a missing or empty view, on constraints that source a
+file, and on a fast model that is no faster than the slow one. ``make views-read``
+reads the views as a chip would, in a fresh OpenSTA session for each corner with the
+kit's Liberty, the netlist, the parasitics and ``mld_func.sdc`` alone, and holds the
+worst slack to the sign-off's within 1 ps. It also reads the abstract with the kit's
+technology LEF and checks its pins, directions and bus widths against both timing
+models. On run 17's database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - views read by OpenSTA
+     - sign-off
+   * - worst setup slack, ``func``, SS
+     - 11.664 ps
+     - 11.664 ps
+   * - worst hold slack, ``func``, FF
+     - 8.419 ps
+     - 8.419 ps
+
+The two reads agree to within 0.001 ps, because the handed-off parasitics are the same
+extraction as the sign-off's and both worst paths run between registers. The reference
+registers of the handed-off constraints differ from those the sign-off chose at each
+corner, but their arrivals lie within 0.2 ps of them, so paths from and to the ports
+would move by no more than that.
+
+Before the chip's clock tree is built, load one corner at a time or propagate the
+clocks, because OpenSTA subtracts the models' internal clock latency of the last
+corner read from ideal clocks.
+
+Known weaknesses
+----------------
+
+- The SRAM macros have typical-only timing views and stated power, so paths through
+  them, the accumulate loop, the timing models' macro arcs, power and IR drop are
+  estimates.
+- The timing models list ``VDD`` and ``VSS`` as input pins without arcs, as OpenROAD
+  writes them. The netlist has no supply ports, so the chip leaves these pins
+  unconnected in timing.
+- The APB responder takes an access in its setup phase and does not read ``penable``.
+- The IR analysis rests on the assumed bump grid above.
+- The abstract's obstructions end 0.445 um short of the north edge, so a chip router
+  could place a wire in that strip. Keep chip routing out of it by a blockage.
+- The sign-off DRC covered 62 of the die's 308 windows.

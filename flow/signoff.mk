@@ -6,8 +6,8 @@
 # checks write beside it
 SIGNOFF_CHECKS = $(SIGNOFF_DIR)-checks
 SIGNOFF_STEPS = $(SIGNOFF_DIR)-steps
-SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(foreach step,scan_shift reset_x clock_report loop_slack views_check,$(SIGNOFF_STEPS)/$(step).log)
-SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)
+SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(foreach step,invariants scan_shift reset_x clock_report loop_slack views_check views_read,$(SIGNOFF_STEPS)/$(step).log)
+SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)|^views_read: (PASS|FAIL)
 
 # a step's output goes to the screen and its log, and the log ends with its exit status,
 # so that one failing step does not stop the others. The folder is made on the same line
@@ -21,6 +21,7 @@ signoff: synth floorplan pdn place cts grt route eco final gds views $(BUILD_DIR
 	cmp $(SIGNOFF_STEPS)/sources.toml signoff/mld.sources.toml
 	$(call logged,$(SIGNOFF) --out $(SIGNOFF_DIR) -j 8 --record,$(LOG_DIR)/signoff.log)
 
+	$(call logged,$(MAKE) invariants,$(SIGNOFF_STEPS)/invariants.log)
 	$(call logged,$(MAKE) scan-shift CHECKS_DIR=$(SIGNOFF_CHECKS) SCAN_DB=$(BUILD_DIR)/final.odb,$(SIGNOFF_STEPS)/scan_shift.log)
 	$(call logged,$(MAKE) reset-x CHECKS_DIR=$(SIGNOFF_CHECKS) RESET_NETLIST=$(BUILD_DIR)/final.v,$(SIGNOFF_STEPS)/reset_x.log)
 	$(call logged,$(MAKE) clock-report CHECKS_DIR=$(SIGNOFF_CHECKS) DB=$(BUILD_DIR)/final.odb \
@@ -28,6 +29,7 @@ signoff: synth floorplan pdn place cts grt route eco final gds views $(BUILD_DIR
 	$(call logged,$(MAKE) loop-slack CHECKS_DIR=$(SIGNOFF_CHECKS) LOOP_DB=$(BUILD_DIR)/final.odb \
 	  LOOP_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef LOOP_CLOCK_TREE=1,$(SIGNOFF_STEPS)/loop_slack.log)
 	$(call logged,$(MAKE) views-check,$(SIGNOFF_STEPS)/views_check.log)
+	$(call logged,$(MAKE) views-read CHECKS_DIR=$(SIGNOFF_CHECKS),$(SIGNOFF_STEPS)/views_read.log)
 
 # verdicts, with sign-off itself at PASS or OPEN (open items stand in signoff/pending)
 	status=0; \

@@ -78,3 +78,51 @@ reason = "the error flag and read data stand still in clk registers while the ac
 what = "unread_input"
 names = ["paddr[0]", "paddr[1]", "penable"]
 reason = "registers are word-wide, so the byte offset is not decoded; an access is taken in its setup phase and answered in a later access phase, so penable carries nothing new"
+
+# hand-off views, committed by make views-commit
+[[rebuilt]]
+committed = "views/mld.lef"
+built = "build/mld/views/mld.lef"
+
+[[rebuilt]]
+committed = "views/mld_SS.lib"
+built = "build/mld/views/mld_SS.lib"
+
+[[rebuilt]]
+committed = "views/mld_FF.lib"
+built = "build/mld/views/mld_FF.lib"
+
+[[rebuilt]]
+committed = "views/mld_func.sdc"
+built = "build/mld/views/mld_func.sdc"
+
+[[rebuilt]]
+committed = "views/mld_shift.sdc"
+built = "build/mld/views/mld_shift.sdc"
+
+# planted faults. The commands name the built files with -o, so that make takes them as
+# they are and never restarts the flow in the copy.
+[[fault]]
+patch = "tests/faults/accumulate_bypass.patch"
+fails = "bench:run/test=loop"
+
+[[fault]]
+name = "cut_scan_chain"
+build = "sh tests/faults/cut_scan_chain.sh"
+command = "make -o build/mld/final.v scan-shift SCAN_NETLIST=build/mld/final.v CHECKS_DIR=build/mld/fault-checks"
+says = "scan_shift: FAIL chain 7"
+needs = ["build/mld/final.v"]
+
+[[fault]]
+name = "late_clock_sink"
+build = "openroad -no_init -exit -threads 1 tests/faults/late_clock_sink.tcl"
+command = "make -o build/mld/final.odb clock-report DB=build/mld/final.odb CLOCK_SPEF_SLOW=build/mld/final.spef CLOCK_SPEF_FAST=build/mld/final.spef CHECKS_DIR=build/mld/fault-checks CHECK_THREADS=1"
+says = "clock_report: FAIL slow skew"
+needs = ["build/mld/final.odb", "build/mld/final.spef"]
+
+[[fault]]
+name = "sourced_sdc"
+build = "sh tests/faults/sourced_sdc.sh"
+command = "make views-check"
+says = "views: FAIL mld_func.sdc sources a file"
+needs = ["build/mld/views/mld.gds", "build/mld/views/mld.spef", "build/mld/views/mld.v"]

@@ -1,10 +1,24 @@
 set view $::env(VIEW)
 set start [clock seconds]
 
+proc first_line {path line} {
+  set stream [open $path]
+  set text [read $stream]
+  close $stream
+  set stream [open $path w]
+  puts $stream $line
+  puts -nonewline $stream $text
+  close $stream
+}
+if {[info exists ::env(VIEW_INPUT)]} {
+  set origin "make views (flow/scripts/views.tcl) from [file tail $::env(VIEW_INPUT)]"
+}
+
 switch $view {
   lef {
     read_db $::env(VIEW_INPUT)
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUTPUT)
+    first_line $::env(VIEW_OUTPUT) "# written by $origin"
   }
 
   spef {
@@ -49,6 +63,88 @@ switch $view {
       estimate_parasitics -placement
     }
     write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEW_OUTPUT)
+    first_line $::env(VIEW_OUTPUT) "/* written by $origin */"
+  }
+
+  sdc {
+    # both corners in one session, so that each budget counts from a register that is
+    # near the mean arrival at SS and at FF alike
+    source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+    define_corners SS FF
+    foreach corner {SS FF} {
+      foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
+        read_liberty -corner $corner [string map [list _SS_ _${corner}_] $lib]
+      }
+    }
+    read_db $::env(VIEW_INPUT)
+    foreach corner {SS FF} {
+      read_spef -corner $corner $::env(VIEW_PARASITICS)
+    }
+    set ::clock_tree_built 1
+    set source_sdc $::env(VIEW_SDC)
+    read_sdc $source_sdc
+
+    set stream [open $source_sdc]
+    set text [read $stream]
+    close $stream
+
+    # the sourced script goes, and each budget names its reference register
+    if {[regsub -all -line {^source \S*/sdc\.tcl\n} $text {} text] != 1} {
+      error "$source_sdc: no sourced script to replace"
+    }
+    set budgets [regexp -all -inline -line {^set (\w+) \[at_mean_arrival (\w+)\]\n} $text]
+    if {![llength $budgets]} {
+      error "$source_sdc: no at_mean_arrival"
+    }
+    set comment "# port budgets from the register nearest the mean clock arrival at SS and FF"
+    set references {}
+    foreach {line variable clock} $budgets {
+      set label ""
+      foreach key [array names ::clock_arrival::chosen $clock,*] {
+        set label [string range $key [string length $clock,] end]
+      }
+      if {$label eq ""} {
+        error "$source_sdc: no reference register chosen for $clock"
+      }
+      lassign [::clock_arrival::measure $clock] name pins means
+      set arrivals [::clock_arrival::at_vertex [lindex [[sta::find_pin $label] vertices] 0] rise 1]
+      set figures {}
+      foreach corner [dict keys $means] {
+        lappend figures [format "%s mean %.1f, register %.1f" $corner \
+          [sta::time_sta_ui [dict get $means $corner]] \
+          [sta::time_sta_ui [dict get $arrivals $clock $corner]]]
+      }
+      append comment "\n# $clock arrival in ps: [join $figures {; }]"
+      set text [string map [list $line "" "\{*\}\$$variable" "-clock $clock -reference_pin \[get_pins \{$label\}\]"] $text]
+      lappend references $clock $label
+    }
+
+    # the tree is built wherever these constraints are read
+    set conditional "if {\[info exists ::clock_tree_built\] && \$::clock_tree_built} {\n  set_propagated_clock \[all_clocks\]\n}\n"
+    if {[string first $conditional $text] < 0} {
+      error "$source_sdc: no conditional set_propagated_clock"
+    }
+    set text [string map [list $conditional "set_propagated_clock \[all_clocks\]\n"] $text]
+
+    set old_comment "# port budgets from the mean clock arrival at the registers\n\n"
+    if {[string first $old_comment $text] < 0} {
+      error "$source_sdc: no budget comment to replace"
+    }
+    set text [string map [list $old_comment "$comment\n"] $text]
+
+    if {[regexp -line {^\s*(source|read_sdc|include)\s} $text]} {
+      error "$source_sdc: a file is still sourced"
+    }
+    foreach word {at_mean_arrival mean_clock_arrival clock_tree_built "{*}$"} {
+      if {[string first $word $text] >= 0} {
+        error "$source_sdc: '$word' left after resolving the budgets"
+      }
+    }
+    set stream [open $::env(VIEW_OUTPUT) w]
+    puts $stream "# written by $origin and $source_sdc"
+    puts -nonewline $stream $text
+    close $stream
+    puts "view sdc references: $references"
   }
 
   check {
@@ -59,6 +155,24 @@ switch $view {
         puts "views: FAIL $name is missing or empty"
         incr failures
       }
+    }
+
+    # the chip has neither the sign-off tool nor this checkout
+    foreach name $::env(VIEW_NAMES) {
+      set path $::env(VIEW_DIR)/$name
+      if {[file extension $name] ne ".sdc" || ![file exists $path]} {
+        continue
+      }
+      set stream [open $path]
+      set number 0
+      while {[gets $stream line] >= 0} {
+        incr number
+        if {[regexp {^\s*(source|read_sdc|include)\s} $line]} {
+          puts "views: FAIL $name sources a file at line $number"
+          incr failures
+        }
+      }
+      close $stream
     }
 
     # first table value of every delay and constraint arc, by pin, clock and type
