@@ -4,14 +4,17 @@
 export BACKEND_THREADS ?= 8
 OPENROAD_BACKEND = openroad -no_init -exit -threads $(BACKEND_THREADS)
 run_backend = $(OPENROAD_BACKEND) flow/scripts/$(1).tcl > $(LOG_DIR)/$(2).log 2>&1 || (tail -n 20 $(LOG_DIR)/$(2).log; exit 1)
-BACKEND_SCRIPTS = flow/scripts/corners.tcl $(FUNC_SDC) flow/config.mk flow/backend.mk
+BACKEND_SCRIPTS = flow/scripts/corners.tcl $(FUNC_SDC) $(SHIFT_SDC) flow/config.mk flow/backend.mk
 
 # clock tree: an H-tree trunk to a grid of taps, gates cloned at the taps
 export CTS_INPUT ?= $(BUILD_DIR)/place.odb
 export CLOCK_TAP_COLUMNS ?= 4
 export CLOCK_TAP_ROWS ?= 4
 export CLOCK_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
-export CLOCK_TRUNK_STRIDE ?= 2
+# the first level's whole H behind one buffer saw 60 ps of slew at its ends at SS after
+# routing, and an x24 buffer there still 69 ps at global route, so its two halves get a
+# buffer each
+export CLOCK_TRUNK_LEVELS ?= 0 1 2
 export CLOCK_TRUNK_SPACING ?= 200
 export CLOCK_TRUNK_LAYERS ?= M6-M7
 export CLOCK_GATE_MIN_SINKS ?= 8
@@ -23,6 +26,9 @@ export CLOCK_DELAY_BUFFER ?= BUFx2_ASAP7_75t_L
 export CLOCK_DELAY_STEP ?= 20
 export CLOCK_SKEW_TARGET ?= 40
 export CLOCK_MACRO_ADVANCE ?= 20
+export CLOCK_LEAF_OFFSET_UM ?= 10
+export CLOCK_REACH_UM ?= 80
+export CLOCK_SLEW_LIMIT ?= 60
 export HOLD_MARGIN ?= 10
 
 # routing

@@ -5,7 +5,6 @@ FINISH_SCRIPTS = $(BACKEND_SCRIPTS) flow/finish.mk
 # repair on extracted parasitics, with margins for sign-off's own extraction
 export ECO_SETUP_MARGIN ?= 10
 export ECO_HOLD_MARGIN ?= 10
-export ECO_CLOCK_REACH_UM ?= 80
 
 # the final views take the eco's database unless FINAL_INPUT names another
 export FINAL_INPUT ?= $(BUILD_DIR)/eco.odb
@@ -28,7 +27,8 @@ $(eval $(call inputs,eco,flow/scripts/eco.tcl $(FINISH_SCRIPTS)))
 $(eval $(call inputs,final,flow/scripts/final.tcl $(FINISH_SCRIPTS)))
 
 $(BUILD_DIR)/eco.odb: $(BUILD_DIR)/route.odb $(BUILD_DIR)/eco.inputs
-	ECO_INPUT=$< ECO_DRC_REPORT=$(BUILD_DIR)/route_drc.rpt $(call run_backend,eco,eco)
+	ECO_INPUT=$< ECO_SPEF=$(BUILD_DIR)/route.spef ECO_DRC_REPORT=$(BUILD_DIR)/route_drc.rpt \
+	  $(call run_backend,eco,eco)
 
 $(BUILD_DIR)/final.odb $(BUILD_DIR)/final.def $(BUILD_DIR)/final.v &: $(FINAL_INPUT) $(BUILD_DIR)/final.inputs
 	$(call run_backend,final,final)

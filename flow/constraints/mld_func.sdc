@@ -12,6 +12,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# data slews stay inside the kit's characterised range, whose tables end at 320 ps
+set_max_transition 320 [current_design]
+# clock pins keep to the 60 ps slew limit at the registers at every corner, not only at typical
+set_max_transition -clock_path 60 [all_clocks]
+# 32 inputs load a net with about 20 fF, near the 23 fF to which the kit's smallest drivers
+# are characterised, so larger fanouts go through a buffer tree
+set_max_fanout 32 [current_design]
+
 # scan shift never runs in the functional mode, so scan_en is held low here. This
 # keeps the scan inputs of the flops and the test enables of the clock gates out of
 # the functional paths.

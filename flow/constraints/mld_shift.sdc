@@ -11,6 +11,14 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
 }
 
+# data slews stay inside the kit's characterised range, whose tables end at 320 ps
+set_max_transition 320 [current_design]
+# clock pins keep to the 60 ps slew limit at the registers at every corner, not only at typical
+set_max_transition -clock_path 60 [all_clocks]
+# 32 inputs load a net with about 20 fF, near the 23 fF to which the kit's smallest drivers
+# are characterised, so larger fanouts go through a buffer tree
+set_max_fanout 32 [current_design]
+
 # derates
 set_timing_derate -early -cell_delay 0.95
 set_timing_derate -late -cell_delay 1.05

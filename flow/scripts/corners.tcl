@@ -26,16 +26,23 @@ proc load_stage {odb} {
 # hold scan_en at 0, which would leave its net unbuffered and the shift paths without hold
 # repair, so it is free for the electrical and hold repair. Its setup paths stay out, since
 # only the shift mode times them, at 100 MHz.
-proc repair_stage {} {
+proc repair_stage {setup_margin hold_margin} {
   unset_case_analysis [get_ports scan_en]
   set_false_path -setup -from [get_ports scan_en]
   repair_design
   set_case_analysis 0 [get_ports scan_en]
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+  repair_timing -setup -setup_margin $setup_margin
   unset_case_analysis [get_ports scan_en]
-  repair_timing -hold -hold_margin $::env(HOLD_MARGIN)
+  repair_timing -hold -hold_margin $hold_margin
   unset_path_exceptions -setup -from [get_ports scan_en]
   set_case_analysis 0 [get_ports scan_en]
+
+  # in the shift mode scan_en is timed against pclk too, whose tree is about 150 ps
+  # shorter than clk's, so the enable reaches the clk flops early for hold there
+  read_sdc $::env(SHIFT_SDC)
+  unset_case_analysis [get_ports scan_en]
+  repair_timing -hold -hold_margin $hold_margin
+  read_sdc $::env(FUNC_SDC)
 }
 
 # clock arrival at a pin at one corner, midway between the early and late arrival
@@ -131,6 +138,50 @@ proc report_clock_figures {stage} {
     puts [format "clock %s %s: register mean %.1f ps, %d port registers, worst offset %+.1f ps at %s" \
       $stage $corner $mean [llength $ports] $worst $worst_name]
   }
+  report_clock_slew $stage
+}
+
+# worst slew at the clock sinks and at the tree's own inputs, at the worse corner, with
+# the pins over the limit
+proc report_clock_slew {stage} {
+  set sinks [dict create]
+  foreach pin [clock_sinks] {
+    dict set sinks [get_full_name $pin] 1
+  }
+  foreach group {sinks tree} {
+    dict set worst $group [list 0.0 ""]
+    dict set counts $group 0
+  }
+  set over {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {$pin eq ""} {
+        continue
+      }
+      set name [get_full_name $pin]
+      set group [expr {[dict exists $sinks $name] ? "sinks" : "tree"}]
+      set slew [get_property $pin slew_max]
+      dict incr counts $group
+      if {$slew > $::env(CLOCK_SLEW_LIMIT)} {
+        lappend over [format "%s %.1f" $name $slew]
+      }
+      if {$slew > [lindex [dict get $worst $group] 0]} {
+        dict set worst $group [list $slew $name]
+      }
+    }
+  }
+  foreach group {sinks tree} {
+    lassign [dict get $worst $group] slew name
+    puts [format "clock %s: %s slew %.1f ps at %s over %d pins" $stage $group $slew $name [dict get $counts $group]]
+  }
+  puts "clock $stage: [llength $over] clock pins over $::env(CLOCK_SLEW_LIMIT) ps: [lrange $over 0 19]"
 }
 
 proc report_slack_figures {stage} {

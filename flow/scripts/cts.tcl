@@ -184,8 +184,8 @@ set clock_cells {}
 set trunk_nets [list $clock_net]
 set tap_nets [dict create]
 
-# branching points hold a buffer every CLOCK_TRUNK_STRIDE levels and are plain wire
-# junctions between, so that each buffer drives a whole small H of wire
+# branching points at the levels in CLOCK_TRUNK_LEVELS hold a buffer, and the others are
+# plain wire junctions, so that a buffer may drive a whole small H of wire
 proc build_branch {input c0 c1 r0 r1 path depth} {
   set x [expr {round([$::core xMin] + ($c0 + $c1) / 2.0 * $::region_width)}]
   set y [expr {round([$::core yMin] + ($r0 + $r1) / 2.0 * $::region_height)}]
@@ -205,7 +205,7 @@ proc build_branch {input c0 c1 r0 r1 path depth} {
     set halves [list $c0 $c1 $r0 $middle $c0 $c1 $middle $r1]
   }
   set net $input
-  if {$depth % $::env(CLOCK_TRUNK_STRIDE) == 0} {
+  if {$depth in $::env(CLOCK_TRUNK_LEVELS)} {
     lassign [free_point $x $y $axis] x y
     set net [add_buffer clock_trunk$path $::trunk_master $x $y $input]
     lappend ::trunk_nets $net
@@ -295,14 +295,15 @@ dict for {gate regions} $branches {
 }
 puts "branches: [llength $root_nets] at [dict size $tap_nets] taps"
 
-# macro branches: from its region's tap to a buffer beside the macro's clock pins, behind a
-# clone of its gate there if it has one; a macro clock pin takes 25 fF. The macros are
+# macro branches: from its region's tap to a buffer beside each macro clock pin, behind a
+# clone of its gate there if it has one. A macro clock pin takes 25 fF, and the reorder
+# buffer's two clock pins on one buffer saw 74 ps of slew at SS after routing. The macros are
 # clocked ahead of the registers, because their inputs have setup to spare and need about
 # 50 ps of hold, while the banks' read data is short of setup.
 set macro_branches [dict create]
 foreach entry $macro_pins {
   lassign $entry iterm gate
-  set name [[$iterm getInst] getName]
+  set name [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
   set pins [expr {[dict exists $macro_branches $name] ? [dict get $macro_branches $name pins] : {}}]
   dict set macro_branches $name [dict create gate $gate pins [concat $pins [list $iterm]]]
 }
@@ -371,6 +372,110 @@ set pclk_net [[$block findBTerm pclk] getNet]
 set names [join [concat [lmap net $root_nets {$net getName}] [$pclk_net getName]] " "]
 clock_tree_synthesis -clk_nets $names -buf_list $::env(CTS_BUFFER) -root_buf $::env(CTS_BUFFER) \
   -sink_clustering_enable -apply_ndr none
+
+# leaf buffers stand among their registers. The tree builder moved some out of the narrow
+# channels between the macros, one 25 um across a bank, whose registers then saw 92 ps of
+# clock slew at SS at global route.
+set offset [expr {$::env(CLOCK_LEAF_OFFSET_UM) * $dbu}]
+set moved 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  if {$driver eq "" || ![llength $loads] || ![string match clkbuf_* [[$driver getInst] getName]]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $loads {
+    set master [[$iterm getInst] getMaster]
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
+      set x ""
+      break
+    }
+    lassign [pin_location $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  if {$x eq ""} {
+    continue
+  }
+  set center [list [expr {$x / [llength $loads]}] [expr {$y / [llength $loads]}]]
+  if {[distance $center [pin_location $driver]] > $offset} {
+    set inst [$driver getInst]
+    lassign [free_point {*}$center {x y}] x y
+    $inst setLocation [expr {$x - [[$inst getMaster] getWidth] / 2}] [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    incr moved
+  }
+}
+puts "leaf buffers: $moved moved to the centre of their registers"
+
+# registers far from their leaf buffer get a copy of that buffer placed among them, fed
+# from the leaf's own input so that they keep its depth, since a 93 um leaf wire took one
+# register's clock slew to 79 ps at TT, over the 60 ps limit. A buffer behind the leaf
+# made its registers the latest of the block by 20 ps, and levelling then delayed all the
+# others. Under a clock gate without a leaf buffer the copy can only go behind the gate.
+set reach [expr {$::env(CLOCK_REACH_UM) * $dbu}]
+set reach_buffers 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    }
+  }
+  if {$driver eq ""} {
+    continue
+  }
+  set far {}
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+      continue
+    }
+    if {[distance [pin_location $iterm] [pin_location $driver]] > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {![llength $far]} {
+    continue
+  }
+  set x 0
+  set y 0
+  foreach iterm $far {
+    lassign [pin_location $iterm] pin_x pin_y
+    incr x $pin_x
+    incr y $pin_y
+  }
+  set leaf [$driver getInst]
+  if {[string match BUF* [[$leaf getMaster] getName]]} {
+    set master [$leaf getMaster]
+    set input [[$leaf findITerm A] getNet]
+  } else {
+    set master [$db findMaster $::env(CLOCK_BRANCH_BUFFER)]
+    set input $net
+  }
+  set reached [add_buffer clock_reach_$reach_buffers $master [expr {$x / [llength $far]}] [expr {$y / [llength $far]}] $input]
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $reached
+  }
+  puts "clock_reach_$reach_buffers ([$master getName]) drives [llength $far] registers of [$net getName] from [$input getName]"
+  incr reach_buffers
+}
+puts "reach: $reach_buffers buffers for registers over $::env(CLOCK_REACH_UM) um from their leaf buffer"
 
 # the clock network is found again after each edit, or new nets are estimated as data
 proc refresh_timing {} {
@@ -515,7 +620,7 @@ estimate_parasitics -placement
 report_slack_figures tree
 
 # repair at both corners
-repair_stage
+repair_stage $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
 detailed_placement
 check_placement
 estimate_parasitics -placement

@@ -2,17 +2,17 @@ source flow/scripts/corners.tcl
 set start [clock seconds]
 set ::clock_tree_built 1
 load_stage $::env(ECO_INPUT)
+set block [ord::get_db_block]
 
-# parasitics extracted from the routed wires, both corners from the one rule set
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-write_spef $build/eco_before.spef
+# parasitics from the route stage's extraction. Extraction rewrites the routed wires in
+# the session, and the router then reads them back broken: a 20 um window of the routed
+# block went from 0 to 1,165 markers, most of them shorts on M6.
 foreach corner {SS FF} {
-  read_spef -corner $corner $build/eco_before.spef
+  read_spef -corner $corner $::env(ECO_SPEF)
 }
 report_slack_figures routed
 
-# pins and places of every signal net, to find the nets that the repair touches
-set block [ord::get_db_block]
+# pins and places of every signal net
 proc net_signature {net} {
   set pins {}
   foreach iterm [$net getITerms] {
@@ -27,8 +27,12 @@ foreach net [$block getNets] {
     dict set before [$net getName] [net_signature $net]
   }
 }
+set masters [dict create]
+foreach inst [$block getInsts] {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 
-# nets that the router left with markers are routed again
+# nets that the router left with markers
 set marked {}
 if {[file exists $::env(ECO_DRC_REPORT)]} {
   set report [open $::env(ECO_DRC_REPORT)]
@@ -43,91 +47,36 @@ set marked [lsort -unique $marked]
 puts "eco: [llength $marked] nets with router markers: $marked"
 
 global_route -start_incremental
+repair_stage $::env(ECO_SETUP_MARGIN) $::env(ECO_HOLD_MARGIN)
 
-# registers far from their leaf buffer share a buffer placed among them, since a 93 um
-# leaf wire took one register's clock slew to 79 ps at TT, over the 60 ps limit. At
-# 50 um the buffers also took in the latest registers, and the skew rose by 20 ps.
-set reach_um [expr {[info exists ::env(ECO_CLOCK_REACH_UM)] ? $::env(ECO_CLOCK_REACH_UM) : 80}]
-set reach [expr {$reach_um * [$block getDbUnitsPerMicron]}]
-set reach_master [[ord::get_db] findMaster $::env(CLOCK_BRANCH_BUFFER)]
-set reach_buffers 0
-foreach net [$block getNets] {
-  if {[$net getSigType] ne "CLOCK"} {
-    continue
+# repair counts
+set added 0
+set resized 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $masters $name]} {
+    incr added
+  } elseif {[dict get $masters $name] ne [[$inst getMaster] getName]} {
+    incr resized
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
-  if {$driver eq ""} {
-    continue
-  }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set far {}
-  foreach iterm [$net getITerms] {
-    set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
-      continue
-    }
-    lassign [$iterm getAvgXY] found x y
-    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach} {
-      lappend far $iterm
-    }
-  }
-  if {![llength $far]} {
-    continue
-  }
-  set x 0
-  set y 0
-  foreach iterm $far {
-    lassign [$iterm getAvgXY] found pin_x pin_y
-    incr x $pin_x
-    incr y $pin_y
-  }
-  set name clock_reach_$reach_buffers
-  set inst [odb::dbInst_create $block $reach_master $name]
-  $inst setLocation [expr {$x / [llength $far] - [$reach_master getWidth] / 2}] [expr {$y / [llength $far]}]
-  $inst setPlacementStatus PLACED
-  set reached [odb::dbNet_create $block ${name}_out]
-  $reached setSigType CLOCK
-  [$inst findITerm A] connect $net
-  [$inst findITerm Y] connect $reached
-  foreach iterm $far {
-    $iterm disconnect
-    $iterm connect $reached
-  }
-  incr reach_buffers
-  puts "eco: $name drives [llength $far] registers of [$net getName]"
 }
-global_connect
+set removed [expr {[dict size $masters] + $added - [llength [$block getInsts]]}]
+puts "eco: $added cells added, $resized resized, $removed removed"
 
-# synthesis leaves one tie cell for each constant, and the 0 reached 50 pins across the
-# block with a slew of 1.8 ns, so each load gets a tie cell of its own
-foreach {cell pin} [list $::env(TIELO_CELL) L $::env(TIEHI_CELL) H] {
-  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
-  repair_tie_fanout -separation 2 $library/$cell/$pin
+# legalize the new and resized cells only
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $masters $name]
+      && [dict get $masters $name] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
 }
-
-# electrical, setup and hold repair on the extracted parasitics, with margins for
-# sign-off's own extraction and its 5% derates
-unset_case_analysis [get_ports scan_en]
-set_false_path -setup -from [get_ports scan_en]
-repair_design
-set_case_analysis 0 [get_ports scan_en]
-repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-unset_path_exceptions -setup -from [get_ports scan_en]
-
-# in the shift mode scan_en is timed against pclk too, whose tree is about 150 ps
-# shorter than clk's, so the enable reaches the clk flops early for hold there
-read_sdc $::env(SHIFT_SDC)
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN)
-read_sdc $::env(FUNC_SDC)
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement
 
 # wires of nets whose pins changed or moved no longer reach them
@@ -145,19 +94,48 @@ foreach net [$block getNets] {
   }
   incr changed
 }
-puts "eco: $changed nets changed or marked"
 global_route -end_incremental -congestion_report_file $build/congestion_eco.rpt
 
-# the router does not take up the wires that a database already has: with them in place
-# it saw 675,593 markers at 40% of its first pass. Every signal and clock net is routed
-# again on its guides, which the incremental global route renewed where nets changed.
+# nets that the router will route, whichever step took their wires off
+set rerouted 0
 foreach net [$block getNets] {
-  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
+  if {[$net getSigType] in {SIGNAL CLOCK} && [$net getWire] eq "NULL"
+      && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr rerouted
   }
 }
+puts "eco: $changed nets changed, $rerouted nets rerouted"
 
-detailed_route -output_drc $build/eco_drc.rpt -verbose 1
+# the router keeps every net that still has its wires and routes the rest. On a routed
+# block it can stop with DRT-1231 on a pin of an untouched net: that net is then routed
+# again too.
+set attempts 0
+while {[catch {tee -variable route_log [list detailed_route -output_drc $build/eco_drc.rpt -verbose 1]} message]} {
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+  if {![llength $pins] || [incr attempts] > 3} {
+    error $message
+  }
+  foreach {-> pin} $pins {
+    set split [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$split - 1}]]]
+    set net [[$inst findITerm [string range $pin [expr {$split + 1}] end]] getNet]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+    incr rerouted
+    puts "eco: [$net getName] routed again for $pin"
+  }
+}
+puts "eco: $rerouted nets rerouted in all"
+
+set report [open $build/eco_drc.rpt]
+set markers [regexp -all {violation type} [read $report]]
+close $report
+puts "eco: $markers router markers"
+if {$markers > 0} {
+  write_db $build/eco_markers.odb
+  error "eco: the router left $markers markers, see $build/eco_drc.rpt"
+}
 check_antennas
 puts "stage eco: [expr {[clock seconds] - $start}] s"
 write_db $build/eco.odb

@@ -13,6 +13,13 @@ buffer_ports -buffer_cell $::env(BUFFER_CELL)
 set scan_enable [get_nets scan_en]
 insert_buffer -buffer_cell $::env(BUFFER_CELL) -net $scan_enable -buffer_name scan_en_input
 
+# synthesis leaves one tie cell for each constant, and the 0 reached 50 pins across the
+# block, so each load gets a tie cell of its own beside it
+foreach {cell pin} [list $::env(TIELO_CELL) L $::env(TIEHI_CELL) H] {
+  set library [get_name [get_property [lindex [get_lib_cells */$cell] 0] library]]
+  repair_tie_fanout -separation 2 $library/$cell/$pin
+}
+
 # electrical repair
 estimate_parasitics -placement
 repair_design

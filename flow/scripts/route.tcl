@@ -12,7 +12,7 @@ if {$::env(ROUTE_STEP) eq "global"} {
   report_clock_figures global
 
   # repair on global route parasitics, rerouting only what moved
-  repair_stage
+  repair_stage $::env(SETUP_MARGIN) $::env(HOLD_MARGIN)
   global_route -start_incremental
   detailed_placement
   global_route -end_incremental -congestion_report_file $build/congestion_repair.rpt
