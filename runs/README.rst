@@ -227,6 +227,20 @@ clock pins.
      - 242 / 168
      - 67 / 47
      - 16,716
+   * - 18
+     - ``a82e439`` in the working build: ties at placement, leaf buffers among their
+       registers, trunk buffered at three levels, shift-mode hold in the repair
+       procedure, design-rule limits in the SDCs, incremental ECO
+       (``r18_closure_at_cause.rst``)
+     - ECO
+     - +11.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 255 / 176
+     - 66 / 46
+     - 16,688
 
 Runs 12 to 17 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); run 17's figures on the sign-off SPEF are in its
@@ -249,6 +263,8 @@ Records of the runs that decided something:
 * ``r16_eco.rst``: the ECO on run 14, and why the clock buffers' reach went to 80 um
 * ``r17_make_signoff.rst``: the clean rebuild and sign-off that passed
 * ``r17_signoff_excerpt.txt``: the sign-off command's output of run 17
+* ``r18_closure_at_cause.rst``: each violation class moved to its stage, the design-rule
+  limits, and the ECO that routes only what it changed
 * ``signoff.csv``: run 17's figures, written by ``signoff run --record``
 * ``layout.png``: run 17's routed layout, made by ``make picture``
 

@@ -48,22 +48,22 @@ set_load 10 $apb_outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_en]
 
 # port budgets from the register nearest the mean clock arrival at SS and FF
-# clk arrival in ps: SS mean 225.6, register 225.7; FF mean 155.3, register 155.2
-# pclk arrival in ps: SS mean 78.1, register 78.2; FF mean 51.9, register 51.7
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.g_general.second_high[23]_reg/CLK}] -max 5000 $core_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.g_general.second_high[23]_reg/CLK}] -min 0 $core_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.g_general.second_high[23]_reg/CLK}] -max 5000 $core_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.g_general.second_high[23]_reg/CLK}] -min 0 $core_outputs
+# clk arrival in ps: SS mean 240.3, register 240.4; FF mean 164.9, register 165.0
+# pclk arrival in ps: SS mean 77.0, register 77.0; FF mean 51.2, register 51.2
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[2].u_stage.line_imag[0][8]_reg/CLK}] -max 5000 $core_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[2].u_stage.line_imag[0][8]_reg/CLK}] -min 0 $core_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[2].u_stage.line_imag[0][8]_reg/CLK}] -max 5000 $core_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[2].u_stage.line_imag[0][8]_reg/CLK}] -min 0 $core_outputs
 
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[11]_reg/CLK}] -max 5000 $apb_inputs
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[11]_reg/CLK}] -min 0 $apb_inputs
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[11]_reg/CLK}] -max 5000 $apb_outputs
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[11]_reg/CLK}] -min 0 $apb_outputs
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[9]_reg/CLK}] -max 5000 $apb_inputs
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[9]_reg/CLK}] -min 0 $apb_inputs
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[9]_reg/CLK}] -max 5000 $apb_outputs
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[9]_reg/CLK}] -min 0 $apb_outputs
 
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.g_general.second_high[23]_reg/CLK}] -max 5000 [get_ports scan_en]
-set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.g_general.second_high[23]_reg/CLK}] -min 0 [get_ports scan_en]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[11]_reg/CLK}] -max 5000 -add_delay [get_ports scan_en]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[11]_reg/CLK}] -min 0 -add_delay [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[2].u_stage.line_imag[0][8]_reg/CLK}] -max 5000 [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[2].u_stage.line_imag[0][8]_reg/CLK}] -min 0 [get_ports scan_en]
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[9]_reg/CLK}] -max 5000 -add_delay [get_ports scan_en]
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[9]_reg/CLK}] -min 0 -add_delay [get_ports scan_en]
 
 # apb crossing
 set apb_request [get_cells {u_apb.req*_reg}]

@@ -91,19 +91,33 @@ What was not done or rests on estimates:
   to the end without a restart.
 - The hand-off views are built by `make views` and held by `make views-check`; no
   chip-level flow has read them.
-- Three directed tests for cases of a further review of the plan (a core reset in
-  mid-line, first-stage twiddle saturation, a swath hand-over under a stalled output)
-  run inside the `registers` run, since the sign-off allows twelve runs. They leave out
-  a beat that arrives exactly at the reset edge, negative twiddle saturation, and
-  refusal of every configuration register but three.
+- The directed tests of R14 to R16 run inside the `registers` run, since the sign-off
+  allows twelve runs. They take a beat on both streams at the clock edge that samples
+  the core reset, drive every IFFT stage to negative saturation (past the limit in
+  stages 0 to 3, exactly at -131,072 in stages 4 and 5, where no twiddle can exceed
+  it), and check that every setting, window and coefficient register is refused with
+  `pslverr` while BUSY. No RTL fault was found that only the reset-edge test catches.
+  Of the APB assertions, `apb_setup_first`, `apb_access_follows_setup`,
+  `apb_enable_with_select`, `apb_access_ends` and `apb_no_stale_ready` have not been
+  seen to fail; the others failed on scratch RTL faults.
 
 ## Known weaknesses
 
-- Four mutants survive (`signoff --only mutants`): the TUSER path through the output
-  skid buffer in two forms (a swath's first beat never reaches the skid buffer), the
-  resampler's TLAST latch condition (the tap word it depends on is never late) and a
-  coefficient macro read on a non-coefficient register read while idle (its data is
-  reloaded before any use). These rest on reading the RTL and on probes, not on a proof.
+- Four mutants survive the sign-off's mutants check, which simulates a flattened netlist
+  without internal names and counts only what the testbench sees at the ports.
+  Survivor 8 (TUSER stuck at 0 into the output skid register) is equivalent: a swath
+  starts only after the previous one has left the output port, so its first beat never
+  enters the skid register. Survivors 3, 102 and 103 change internal registers that no
+  output reads in a reachable state: a coefficient macro read on an idle register read,
+  whose data the resampler reloads before use; the resampler's TLAST register loading
+  between totals, which shows only if tap 7 of a column's last word were late, and tap
+  7 always follows tap 6; and the skid TUSER register loading while empty. The
+  assertions bound by `tb/mld_invariants.sv` state these invariants, and `make
+  invariants` runs the twelve runs with them (12 of 12 pass); `make invariants-fails`
+  applies each of the three mutants (`tests/mutants/`) to a copy of the RTL and sees
+  `coefficient_port_read`, `beat_flags_held` and `skid_held` fire. Three of the bound
+  assertions (`last_taps_back_to_back`, `skid_loaded`, `first_beat_meets_empty`) have
+  not been seen to fire on any input.
 - The synthesized size is 25% above the 50,000 cells first estimated. The IFFT alone is
   about 27,500 cells; `doc/spec.rst` (Size) takes the planned size as about 62,000 cells
   at `LANES = 2`, the nearer of the two lane counts.
@@ -126,12 +140,13 @@ Verilator, Icarus Verilog, KLayout's Python module, and the ASAP7 platform under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement, the floorplan check (and its failure demonstration), and the sign-off tool's early checks on the placed database |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the bound invariants and their failure demonstration, the flow through placement, the floorplan check (and its failure demonstration), and the sign-off tool's early checks on the placed database |
 | `make synth floorplan pdn place cts grt route eco final gds` | the flow stage by stage, each from the previous checkpoint, restarted when its inputs' content changes |
 | `make views` | the hand-off views in `build/mld/views` |
 | `make signoff` | every stage from the checkout, the sign-off command into `build/signoff`, then the project's own checks; `build/signoff-steps/summary.txt` keeps the verdicts |
 | `make check` | holds the placed design to the floorplan and scan targets |
-| `make scan-shift reset-x clock-report loop-slack views-check` | the project's own checks, each with a `-fails` target that shows it failing on a bad input |
+| `make scan-shift reset-x clock-report loop-slack views-check views-read invariants` | the project's own checks, each with a `-fails` target that shows it failing on a bad input |
+| `make views-commit pin-table` | copies the abstract, both timing models and both SDCs from the build into `views/`, and writes the pin table of `doc/integration_pins.rst` from the committed abstract |
 | `make bump-sources` | regenerates `signoff/mld.sources.toml`, the IR feed points under the bump pads |
 
 The runs and their records are in `runs/`.
