@@ -135,14 +135,16 @@ or run that covers it.
        ``FRAME_ERR``, which tells software that the source must be restarted at a line
        boundary.
      - bench run ``reset_mid_line``, with and without the cut line's remaining beats
-       sent after the new start
+       sent after the new start, and with a beat taken on both streams at the edge
+       that samples the reset
    * - R15
      - Weights of 0x7FFF at two positions of a look and full-scale bins of opposite
        sign give a first-stage twiddle product of 185,349, beyond the 18-bit range, and
        a product that wraps detects a strong target wrongly.
      - cannot meet a requirement
      - Every butterfly output saturates to 18 bits, in the RTL and the model alike.
-     - bench run ``twiddle_saturation``, which checks that stage 0 saturates
+     - bench run ``twiddle_saturation``, which checks positive saturation in stage 0
+       and negative saturation in every stage
    * - R16
      - With the output stalled in the middle of swath A, the first line of swath B
        is offered. Taken early, it would be processed with A's offsets and window.
@@ -150,7 +152,8 @@ or run that covers it.
      - ``s_axis_tready`` is low once a swath's range lines are accepted, ``CTRL.START``
        and writes to the tables and settings are refused with ``pslverr`` while
        ``BUSY`` is 1, and ``BUSY`` clears only when the last ground line is taken.
-     - bench run ``swath_handover``
+     - bench run ``swath_handover``, and refusal of every setting, window and
+       coefficient register while ``BUSY``
    * - R17
      - The scaling of the detector, the coefficients and the output pixel was open, so
        software could not build a unity-gain table and a flat image could read 65,535

@@ -5,7 +5,7 @@ mld integration notes
 instances, one per polarization, each fed by its own azimuth compressor on its west
 side and feeding the output formatter across a channel on its east side. Ports,
 registers and their behaviour are specified in ``doc/interface.rst``. The figures
-below are those of run 17 (``runs/r17_make_signoff.rst``).
+below are those of run 19, the sign-off of release 1.0 (``runs/r19_release.rst``).
 
 Placement
 ---------
@@ -75,7 +75,7 @@ Clocks and resets
 The insertion delay of ``clk`` from the pin to the block's sinks is limited to
 350 ps and its skew to 80 ps, so that the block balances with the azimuth compressor
 and the output formatter. Measured with ``make clock-report`` on the final database
-and the sign-off extraction of run 17 (late arrival with the 5% derate, over 8,959
+and the sign-off extraction of run 19 (late arrival with the 5% derate, over 8,959
 registers and the 9 macro clock pins):
 
 .. list-table::
@@ -85,11 +85,11 @@ registers and the 9 macro clock pins):
      - insertion delay
      - skew
    * - SS
-     - 260.0 ps
-     - 73.4 ps
+     - 273.7 ps
+     - 71.9 ps
    * - FF
-     - 179.7 ps
-     - 50.5 ps
+     - 188.1 ps
+     - 49.7 ps
 
 Both resets are synchronous and active low, so both clocks must run while a reset is
 asserted. At power-up ``presetn`` must be asserted before or together with ``rst_n``
@@ -129,7 +129,7 @@ Budgets count from the mean clock arrival at the block's registers.
 
 In the handed-off constraints every budget is counted from the clock pin of one named
 register, the one nearest the mean arrival at both SS and FF (``-reference_pin``).
-In run 17 these registers lie within 0.2 ps of the mean. The constraints therefore
+In run 19 these registers lie within 0.1 ps of the mean. The constraints therefore
 hold for the block's netlist and parasitics as handed off, and must be written again
 by ``make views`` after any change of the layout.
 
@@ -171,7 +171,7 @@ Power
 -----
 
 On the sustained workload at TT the block draws 76.7 mW, of which 36.5 mW are in the
-SRAM macros, 12.0 mW in the clock network and 1.2 mW are leakage. The macro share rests
+SRAM macros, 11.9 mW in the clock network and 1.2 mW are leakage. The macro share rests
 on the macros' Liberty and the power stated for them (1.6 mW a corner-turn bank and
 0.8 mW each other macro), so the figure is an estimate. Two instances draw about
 153 mW.
@@ -228,7 +228,7 @@ reads the views as a chip would, in a fresh OpenSTA session for each corner with
 kit's Liberty, the netlist, the parasitics and ``mld_func.sdc`` alone, and holds the
 worst slack to the sign-off's within 1 ps. It also reads the abstract with the kit's
 technology LEF and checks its pins, directions and bus widths against both timing
-models. On run 17's database:
+models. On run 19's database:
 
 .. list-table::
    :header-rows: 1
@@ -237,17 +237,17 @@ models. On run 17's database:
      - views read by OpenSTA
      - sign-off
    * - worst setup slack, ``func``, SS
-     - 11.664 ps
-     - 11.664 ps
+     - 11.661 ps
+     - 11.661 ps
    * - worst hold slack, ``func``, FF
-     - 8.419 ps
-     - 8.419 ps
+     - 7.698 ps
+     - 7.698 ps
 
 The two reads agree to within 0.001 ps, because the handed-off parasitics are the same
 extraction as the sign-off's and both worst paths run between registers. The reference
-registers of the handed-off constraints differ from those the sign-off chose at each
-corner, but their arrivals lie within 0.2 ps of them, so paths from and to the ports
-would move by no more than that.
+registers of the handed-off constraints may differ from those the sign-off chooses at
+each corner, but both lie next to the mean arrival (the handed-off ones within 0.1 ps of
+it in run 19), so paths from and to the ports would move by no more than that.
 
 Before the chip's clock tree is built, load one corner at a time or propagate the
 clocks, because OpenSTA subtracts the models' internal clock latency of the last

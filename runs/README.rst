@@ -241,10 +241,22 @@ clock pins.
      - 255 / 176
      - 66 / 46
      - 16,688
+   * - 19
+     - ``make signoff`` on a clean clone of ``d1b0558`` (release 1.0), then
+       ``--release`` (``r19_release.rst``)
+     - sign-off, PASS
+     - +11.7
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 255 / 176
+     - 66 / 46
+     - 16,688
 
-Runs 12 to 17 report clock figures from the flow's own logs (the mean of early and late
-arrival on OpenROAD's extraction); run 17's figures on the sign-off SPEF are in its
-record.
+Runs 12 to 19 report clock figures from the flow's own logs (the mean of early and late
+arrival on OpenROAD's extraction); the figures of runs 17 and 19 on the sign-off SPEF
+are in their records.
 
 Records of the runs that decided something:
 
@@ -265,8 +277,10 @@ Records of the runs that decided something:
 * ``r17_signoff_excerpt.txt``: the sign-off command's output of run 17
 * ``r18_closure_at_cause.rst``: each violation class moved to its stage, the design-rule
   limits, and the ECO that routes only what it changed
-* ``signoff.csv``: run 17's figures, written by ``signoff run --record``
-* ``layout.png``: run 17's routed layout, made by ``make picture``
+* ``r19_release.rst``: the release sign-off from a clean clone, ``make signoff`` and
+  ``--release``
+* ``signoff.csv``: run 19's figures, written by ``signoff run --record``
+* ``layout.png``: run 19's routed layout, made by ``make picture``
 
 Run 16 was judged by ``signoff run --only slack,electrical,clocks,routing,gatesim`` on
 its final database: slack (36 of 36 items, both modes, SS, TT and FF), electrical and

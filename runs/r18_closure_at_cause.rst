@@ -107,7 +107,8 @@ Flow
      - 
      - -0.37
      - 
-     - ideal clocks; 114 tie cells; 245 buffers and 142 resized for slew and wire length
+     - ideal clocks; 199 port buffers, 114 tie cells, 11 buffers for slew; 37 buffers and
+       59 resized for setup
    * - clock tree
      - 477
      - -0.7

@@ -2,16 +2,16 @@ name,figure,value
 mld,bench_line_cycles,256
 mld,bench_workload_end_ns,36408.3
 mld,bench_workload_start_ns,4708.3
-mld,cell_area_um2,9628.4
+mld,cell_area_um2,9600.57
 mld,core_area_um2,28291.7
 mld,die_area_um2,30039
 mld,excepted_endpoints,316
 mld,exceptions,9
-mld,hold_slack_ns,0.008419
+mld,hold_slack_ns,0.007698
 mld,max_delays_ns,0.888889
 mld,period_ns,0.888889
-mld,power_mw,76.6875
-mld,setup_slack_ns,0.011664
+mld,power_mw,76.6825
+mld,setup_slack_ns,0.011661
 mld,synth_cells,62662
-mld,timed_endpoints,47138
-mld,wire_length_um,351793
+mld,timed_endpoints,47135
+mld,wire_length_um,360016

@@ -10,7 +10,7 @@ The chip carries two instances, one per polarization.
 
 ![routed layout](runs/layout.png)
 
-Routed layout of run 17 (`make picture`): routing layers M2 (pale blue) to M7 (teal),
+Routed layout of run 19 (`make picture`): routing layers M2 (pale blue) to M7 (teal),
 with the grid's M6 and M7 straps across the block and M8, M9 and the cells' own layers
 hidden. The SRAM macros have no layout in the kit: the line buffers stand at the
 northwest corner, the reorder buffer and the four corner-turn banks along the north
@@ -19,38 +19,39 @@ macro at the northeast corner.
 
 ## Status
 
-The design is **signed off**. In run 17, `make signoff` on a clean clone rebuilt every
-stage from synthesis to GDS and the hand-off views, and `signoff run signoff/mld.toml`
-ended `SIGNOFF PASS mld: 28 passed` in both modes (`runs/r17_signoff_excerpt.txt`,
-figures in `runs/signoff.csv`). The project's own checks passed on the same database.
-The clone began at commit `21aa7c3` and was brought forward to `9af5d18` before its
-sign-off step; `runs/r17_make_signoff.rst` says what changed in between. The figures
-below are run 17's.
+Release 1.0 is commit `d1b0558`, and it is **signed off** (`doc/release.rst`). In run 19,
+`make signoff` ran once on a clean clone of that commit, from synthesis to GDS and the
+hand-off views, and `signoff run signoff/mld.toml` ended `SIGNOFF PASS mld: 30 passed`
+in both modes; `signoff run signoff/mld.toml --release` on the same build ended
+`SIGNOFF PASS` too (`runs/r19_release.rst`, figures in `runs/signoff.csv`). The
+project's own checks passed on the same build. The figures below are run 19's.
 
 The block is flat, so the sign-off command's own timing is the flat timing of the
 block; there is no level above it in this repository.
 
-| target | limit | measured | run, commit |
-|---|---|---|---|
-| sign-off command, both modes | `SIGNOFF PASS` | PASS, 28 checks; frozen, antenna, rebuilt, levels, faults, record not applicable | run 17 at `9af5d18` |
-| bench on RTL and both netlists | all runs pass | 16 of 16 on RTL, 24 of 24 on run 17's two netlists (the loop test among them); again with the review tests at `7758ebd` | run 17 at `9af5d18`; `--only design,bench,coverage,mutants,gatesim` at `7758ebd` |
-| sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | run 17 at `9af5d18` |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | pass (99.8% lines, 99.5% branches); pass with 4 survivors | run 17 at `9af5d18` |
-| equivalence, RTL match | proved | equiv 6 of 6; rtl 7 of 7, 696 of 28,470 points on 20,000 random cycles | run 17 at `9af5d18` |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 62,662 (`synth_cells`) at `LANES = 2` | run 17 at `9af5d18` |
-| outline | 1.6 aspect, 54% starting utilization | die 217.296 x 138.24 um, core 212.976 x 132.84 um (aspect 1.603), 53.9% at the start | run 17 at `9af5d18`, goals |
-| setup at SS, 1.125 GHz, 5% OCV, 27 ps uncertainty | not negative | +11.7 ps (`func`), shift met | run 17 at `9af5d18` |
-| hold at FF (and SS, TT), 10 ps uncertainty | not negative | +8.4 ps worst over both modes | run 17 at `9af5d18` |
-| accumulate loop setup at SS (R1) | not negative | +11.7 ps, bank read data to a merge register (merge register to itself +97.2 ps); estimate, typical-only SRAM view | run 17 at `9af5d18`, `make loop-slack` |
-| insertion delay over all clk sinks | at most 350 ps | 260.0 ps at SS, 179.7 ps at FF (late arrival with the 5% derate, sign-off SPEF) | run 17 at `9af5d18`, `make clock-report` |
-| skew over all clk sinks, macros included | at most 80 ps | 73.4 ps at SS, 50.5 ps at FF, over 8,959 registers and 9 macro clock pins | run 17 at `9af5d18`, `make clock-report` |
-| stream port registers from the mean arrival | 30 ps (sign-off allows 44) | -9.2 to +10.1 ps at SS, -8.4 to +7.7 ps at FF over 157 registers; sign-off clocks check passes | run 17 at `9af5d18` |
-| SLVT share of cells | at most 35% | 3.4% (2,313 of 67,568 cells, fill and taps aside) | run 17 at `9af5d18`, `make clock-report` |
-| static IR drop, 54 feed points a rail | at most 3% (2.5% planned) | 1.92% VDD, 1.72% VSS at 76.7 mW, TT (estimate) | run 17 at `9af5d18` |
-| signal layers, supply layers | M1 to M7, M8 and M9 | met (sign-off routing check) | run 17 at `9af5d18` |
-| DRC, LVS, antennas | clean | drc pass (62 of 308 windows, no rule beyond stock blocks'), lvs 7 of 7, no antenna rules in the kit | run 17 at `9af5d18` |
-| scan chains | 7 in clk, 1 in pclk, every chain shifts | 7 chains of 1,279 or 1,280 flops in clk and one of 86 in pclk, all 9,045 flops shifted with 0 mismatches | run 17 at `9af5d18`, `make scan-shift` |
-| no control output unknown after reset | none | none on the final netlist (Icarus, four-state); the RTL is not read by Icarus | run 17 at `9af5d18`, `make reset-x` |
+| target | limit | measured (run 19 at `d1b0558`) |
+|---|---|---|
+| sign-off command, both modes | `SIGNOFF PASS` | PASS, 30 checks, and PASS with `--release`; frozen, antenna, levels not applicable, record written |
+| bench on RTL and both netlists | all runs pass | 16 of 16 on RTL, 24 of 24 on the two netlists (the loop test among them) |
+| sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% lines, 99.5% branches; 93.3% and 90.0% caught, 4 survivors (Known weaknesses) |
+| equivalence, RTL match | proved | equiv 6 of 6; rtl 7 of 7, 696 of 28,473 points on 20,000 random cycles |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 62,662 (`synth_cells`) at `LANES = 2` |
+| outline | 1.6 aspect, 54% starting utilization | die 217.296 x 138.24 um, core 212.976 x 132.84 um (aspect 1.603), 53.9% at the start |
+| setup at SS, 1.125 GHz, 5% OCV, 27 ps uncertainty | not negative | +11.7 ps (`func`), +635 ps (`shift`) |
+| hold at FF (and SS, TT), 10 ps uncertainty | not negative | +7.7 ps worst over both modes |
+| design rules: slew, capacitance, fanout | Liberty's, and the SDCs' 320 ps data, 60 ps clock and fanout 32 | met at SS, TT and FF in both modes (electrical, 19 of 19) |
+| accumulate loop setup at SS (R1) | not negative | +13.9 ps, bank read data to a merge register (merge register to itself +106.7 ps); estimate, typical-only SRAM view (`make loop-slack`) |
+| insertion delay over all clk sinks | at most 350 ps | 273.7 ps at SS, 188.1 ps at FF (late arrival with the 5% derate, sign-off SPEF; `make clock-report`) |
+| skew over all clk sinks, macros included | at most 80 ps | 71.9 ps at SS, 49.7 ps at FF, over 8,959 registers and 9 macro clock pins (`make clock-report`) |
+| stream port registers from the mean arrival | 30 ps (sign-off allows 44) | -27.4 to +12.2 ps at SS, -17.9 to +8.6 ps at FF over 157 registers; sign-off clocks check passes |
+| SLVT share of cells | at most 35% | 3.8% (2,555 of 67,904 cells, fill and taps aside; `make clock-report`) |
+| static IR drop, 54 feed points a rail | at most 3% (2.5% planned) | 1.92% VDD, 1.72% VSS at 76.7 mW, TT (estimate) |
+| signal layers, supply layers | M1 to M7, M8 and M9 | met (sign-off routing check) |
+| DRC, LVS, antennas | clean | drc pass (62 of 308 windows, no rule beyond stock blocks'), lvs 7 of 7, no antenna rules in the kit |
+| scan chains | 7 in clk, 1 in pclk, every chain shifts | 7 chains of 1,279 or 1,280 flops in clk and one of 86 in pclk, all 9,045 flops shifted with 0 mismatches (`make scan-shift`) |
+| no control output unknown after reset | none | none on the final netlist (Icarus, four-state); the RTL is not read by Icarus (`make reset-x`) |
+| hand-off views read alone | equal to the sign-off within 1 ps | setup 11.661 ps at SS and hold 7.698 ps at FF in a fresh OpenSTA, equal to the sign-off; abstract and both timing models agree pin by pin (`make views-read`) |
 
 Figures that rest on the SRAMs' typical-only timing views (paths into and out of the
 macros, the accumulate loop among them) and on their stated power are estimates.
@@ -58,20 +59,31 @@ macros, the accumulate loop among them) and on their stated power are estimates.
 ## Closed
 
 - Specification (`doc/spec.rst`) with floorplan, clock and grid derivation, interface
-  (`doc/interface.rst`), design review table (`doc/design_review.rst`) and integration
-  notes (`doc/integration.rst`).
+  (`doc/interface.rst`), design review table (`doc/design_review.rst`), integration
+  notes (`doc/integration.rst`) and release notes (`doc/release.rst`).
 - RTL of every unit at full size (`LANES = 2`), frozen as of commit `9aa8308` with the
-  outline (`doc/spec.rst`, RTL freeze; held by goals in `signoff/mld.toml`).
+  outline (`doc/spec.rst`, RTL freeze; held by goals in `signoff/mld.toml` and by the
+  locked die-area goal).
 - Self-checking bench with a bit-exact model (`tb/`), twelve runs, coverage and
-  mutants in CI, and the bench on both netlists (gatesim). Directed runs cover the
-  cases R14 to R16 of `doc/design_review.rst`, and `doc/spec.rst` gives the scaling of
-  every rounding step in one table (R17).
+  mutants in CI, the bench on both netlists (gatesim), APB access-phase assertions,
+  and bound invariants for the surviving mutants (`make invariants`). Directed runs
+  cover the cases R14 to R16 of `doc/design_review.rst`, and `doc/spec.rst` gives the
+  scaling of every rounding step in one table (R17).
 - The flow from synthesis to GDS (`flow/`): synthesis, floorplan, power grid, scan,
-  placement, a scripted H-tree clock trunk, global and detailed routing, an ECO stage
-  on the routed database, fill, DEF, netlist, GDS and the hand-off views
-  (`make views`: LEF, Liberty at SS and FF, SPEF, SDC, netlist, GDS).
+  placement with a tie cell for each load, a scripted H-tree clock trunk whose tree
+  stage meets the 60 ps clock slew at every pin, global and detailed routing, an ECO
+  stage that repairs what the extraction still shows and routes only the nets it
+  changed, fill, DEF, netlist, GDS and the hand-off views (`make views`: LEF, Liberty
+  at SS and FF, SPEF, self-contained SDCs, netlist, GDS). Every repair step calls one
+  procedure that also repairs shift-mode hold on `scan_en` (`runs/r18_closure_at_cause.rst`).
+- Design-rule limits in both modes' SDCs (320 ps data slew, 60 ps on every clock pin,
+  fanout 32), each with its reason.
+- Hand-off: the small views committed in `views/` and compared by every sign-off,
+  a chip-side read of the views alone (`make views-read`), and four planted faults that
+  the sign-off sees caught.
 - `make signoff`, which rebuilds every stage from the checkout and runs the sign-off
-  command and the project's own checks.
+  command and the project's own checks, ran once from a clean clone of the release
+  commit without a restart (run 19).
 
 ## Open
 
@@ -82,15 +94,13 @@ What was not done or rests on estimates:
   `macro_mw`), so the paths through them, the accumulate loop, power and IR drop are
   estimates. Their GDS is empty in the kit, so DRC and LVS take them as black boxes.
 - The sign-off DRC ran on 62 of the die's 308 windows (the command's sampling); other
-  windows were not checked in run 17.
-- The `rtl` check rests on 20,000 random cycles for 696 of 28,470 compare points (the
+  windows were not checked in run 19.
+- The `rtl` check rests on 20,000 random cycles for 696 of 28,473 compare points (the
   detector's squares and cross products), not on a proof.
 - The four-state reset check simulates the netlist only (Icarus does not read the RTL).
-- `make signoff` ran once, in run 17, on a clone that was brought forward during the
-  run (`runs/r17_make_signoff.rst`); no run has yet gone from a checkout of one commit
-  to the end without a restart.
-- The hand-off views are built by `make views` and held by `make views-check`; no
-  chip-level flow has read them.
+- No chip floorplan has placed the block; the views were read only by `make views-read`.
+- The ECO's router still runs pin access over the whole block and two passes over the
+  die, so the stage takes about 20 minutes for some 300 nets.
 - The directed tests of R14 to R16 run inside the `registers` run, since the sign-off
   allows twelve runs. They take a beat on both streams at the clock edge that samples
   the core reset, drive every IFFT stage to negative saturation (past the limit in
@@ -130,6 +140,16 @@ What was not done or rests on estimates:
   the chip must repeat it for the bump array it places.
 - The line buffer macros were first placed abutting, which left one router marker at a
   macro pin; since `fa3cb2b` they stand 4.32 um apart.
+- The earliest stream port register (`u_stream_in.skid_data[9]_reg`) sits 27.4 ps
+  ahead of the mean arrival at SS, 2.6 ps inside the project's 30 ps target (the
+  sign-off allows 44 ps). The skew margin of 8.1 ps is set by the macros' clock pins,
+  which are clocked ahead on purpose (`runs/r18_closure_at_cause.rst`, Skew).
+- The ECO's retry after a pin without an access point (DRT-1231) has not run on any
+  database, and its stop on leftover router markers has not been seen to fail.
+- The committed views equal the built ones only at the pinned 8 threads; at another
+  thread count the detailed router takes other paths.
+- The timing models list `VDD` and `VSS` as inputs without arcs, and the abstract's
+  obstructions end 0.445 um short of the north edge (`doc/integration.rst`).
 
 ## Using it
 
