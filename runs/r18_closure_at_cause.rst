@@ -157,5 +157,9 @@ sign-off figure, on the sign-off's own extraction, is in run 19's record.
 Not checked in this run
 -----------------------
 
-The sign-off command did not run on this build; run 19 is the sign-off of the same
-scripts from a clean clone.
+The whole sign-off did not run on this build. Two partial runs did, on its final
+database: ``--only slack,clocks,electrical,sdc,constrained,exceptions,rebuilt,corners,parasitics``
+passed every group (setup +11.661 ps, hold +7.698 ps, the SDCs' design rules met), and
+``--only routing,drc,lvs,grid,macros,placement,ir,power,goals`` passed every group but
+goals, which needs the bench's figures and so cannot pass alone. Run 19 is the whole
+sign-off of the same scripts from a clean clone.

@@ -148,6 +148,9 @@ What was not done or rests on estimates:
   database, and its stop on leftover router markers has not been seen to fail.
 - The committed views equal the built ones only at the pinned 8 threads; at another
   thread count the detailed router takes other paths.
+- `flow/scripts/cts.tcl` finds a clock net's driver and loads in two loops of the same
+  shape (leaf buffer moves and leaf copies); they were not folded into one procedure
+  after run 19, since that would change the signed-off script without a new run.
 - The timing models list `VDD` and `VSS` as inputs without arcs, and the abstract's
   obstructions end 0.445 um short of the north edge (`doc/integration.rst`).
 
