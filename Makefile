@@ -34,7 +34,7 @@ endef
 $(eval $(call inputs,synth,flow/scripts/synth.tcl flow/config.mk $(DESIGN_JSON) $(RTL_FILES)))
 $(eval $(call inputs,floorplan,flow/scripts/floorplan.tcl flow/scripts/scan.tcl $(FLOW_SCRIPTS)))
 $(eval $(call inputs,pdn,flow/scripts/pdn.tcl $(FLOW_SCRIPTS)))
-$(eval $(call inputs,place,flow/scripts/place.tcl flow/scripts/scan.tcl $(FLOW_SCRIPTS)))
+$(eval $(call inputs,place,flow/scripts/place.tcl flow/scripts/scan.tcl flow/scripts/spares.tcl $(FLOW_SCRIPTS)))
 $(eval $(call inputs,report,flow/scripts/report.tcl $(FLOW_SCRIPTS)))
 
 # a temporary folder of its own keeps abc off a merged library that another run cached
@@ -105,4 +105,5 @@ ci:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
 	$(MAKE) invariants invariants-fails
 	$(MAKE) place report check check-fails
+	$(MAKE) spares spares-fails SPARE_DB=$(BUILD_DIR)/place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/place.odb --out build/signoff-early -j 4

@@ -388,3 +388,103 @@ The block does not know where the chip's bump array will fall, so the IR analysi
 takes a grid centred on the die, with a row of bumps at mid-height and each rail's
 columns 25 um from the other rail's. That gives 12 bumps a rail, and the analysis feeds
 each rail at three points on every strap of that rail under each of its pads.
+
+Spare cells
+-----------
+
+Spare cells allow a late change to be made in the metal layers alone. The changes
+that this block is likely to need are small: a status or control bit with its APB
+read-back and an interrupt term, or a changed select, polarity or reset value. Such a
+change takes a register, a read-back mux input, an OR term and an inverter or two, so
+each group holds the cells below, all in the LVT flavour that most of the logic uses.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cell
+     - count
+     - serves
+     - inputs tied to
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a new status or control bit, a changed reset value
+     - 0
+   * - ``INVx2_ASAP7_75t_L``
+     - 2
+     - a changed polarity
+     - 0
+   * - ``BUFx2_ASAP7_75t_L``
+     - 2
+     - a longer route or a hold fix
+     - 0
+   * - ``NAND2x1_ASAP7_75t_L``
+     - 2
+     - an enable or a qualified set
+     - 1
+   * - ``NOR2x1_ASAP7_75t_L``
+     - 2
+     - an interrupt or status term
+     - 0
+   * - ``AOI22x1_ASAP7_75t_L``, ``OAI22x1_ASAP7_75t_L``
+     - 1 each
+     - a read-back or next-state term in one stage
+     - 1
+   * - ``XOR2x2_ASAP7_75t_L``, ``XNOR2x2_ASAP7_75t_L``
+     - 1 each
+     - a programmable polarity
+     - 0
+   * - ``AO22x1_ASAP7_75t_L``
+     - 2
+     - a two-input mux with one inverter on its select
+     - 0
+   * - ``OA22x2_ASAP7_75t_L``
+     - 1
+     - a gated select
+     - 1
+   * - ``TIELOx1_ASAP7_75t_L``, ``TIEHIx1_ASAP7_75t_L``
+     - 1 each
+     - the ties of the group
+     -
+
+A group takes 2.45 um2 in 19 cells. Its ``TIELO`` cell drives 28 inputs and its
+``TIEHI`` cell 16, within the 32 that any net may drive, and both ties lie in the
+group, so a change cuts a tie by a metal edit beside the cell it reuses. Outputs are
+left open. Cells are named ``spare_gNN_CELL_K`` and the ties' nets ``spare_gNN_lo``
+and ``spare_gNN_hi``.
+
+The reach of a group is the Manhattan distance from the centre of its cells to the
+furthest point of the standard-cell rows that it serves. It is at most 30 um. At the
+platform's signal wire values (32 ohm and 0.17 fF a micron) such a net adds about
+1 kOhm and 5 fF, under 3 ps of wire delay. The stage seeds one group at the centre of each cell of a
+4 by 3 grid over the core (a pitch of 53.2 um by 44.3 um), moved to the nearest row,
+and then adds a group at the point of the rows furthest from every group until the
+reach is at most 28 um. The 2 um in hand covers the legalizer's moves. The narrow
+channels beside the banks and the rows under the line buffers need groups of their
+own, so the placed database holds 34 groups, 646 cells and 68 flip-flops, with a
+reach of 25.9 um.
+
+The spares cost 83 um2, 0.29% of the core area and 0.3 points of utilization, and
+about 0.43 uW of leakage at the typical corner (4.1 uW at the slow corner), from the
+state-averaged Liberty values.
+
+Spares are created in the placement stage after global placement, scan stitching and
+tie repair, so that no tie or scan step reaches them, and are fixed once legalized.
+Gates and ties are ``dont_touch``, and so are the tie nets. The flip-flops are not,
+because the tree builder refuses a ``dont_touch`` flip-flop.
+
+The spare flip-flops take no clock. Their clock pins are tied to 0 like their other
+inputs, so the tree, its skew and its insertion delay are those of the block without
+spares, and the spares draw no clock power. A change that uses one connects its clock
+pin to the nearest leaf net of the tree, at most about 10 um away because the tree
+stage places every leaf buffer at the centre of its registers. That adds one sink of
+about 0.6 fF to a leaf of 20 to 30 sinks, a few picoseconds on that leaf, and is timed
+with the change. The flip-flops stay off the scan chains, because unclocked they
+would break the shift. ``make scan-shift`` counts them outside the chains, and a
+change that uses one leaves it off the chains too.
+
+``make spares`` reports the groups, their cells and their reach from the final
+database, and fails when a group lacks a cell of the plan, a spare is not fixed or not
+tied, or the reach exceeds 30 um. ``make spare-eco`` makes a change on a copy of the
+final database: it connects the spare inputs that a change file names to existing
+nets, cutting them from their ties, reroutes only the touched nets, and writes a new
+final database, netlist and GDS for a sign-off of its own with the base layers frozen.

@@ -3,7 +3,7 @@ CHECK_THREADS ?= 4
 CHECK_OPENROAD = openroad -no_init -exit -threads $(CHECK_THREADS)
 FAST_LIB_FILES = $(subst _SS_,_FF_,$(LIB_FILES))
 
-.PHONY: scan-shift scan-shift-fails reset-x reset-x-fails clock-report clock-report-fails loop-slack loop-slack-fails
+.PHONY: scan-shift scan-shift-fails reset-x reset-x-fails clock-report clock-report-fails loop-slack loop-slack-fails spares spares-fails
 
 $(CHECKS_DIR):
 	mkdir -p $@
@@ -86,3 +86,28 @@ loop-slack-fails: scripts/loop_slack.tcl $(FUNC_SDC) | $(CHECKS_DIR)
 	grep -E 'loop_slack: FAIL SS worst setup slack -[0-9.]+ ps is negative' $(CHECKS_DIR)/loop_quarter_period.log
 	! $(call loop_session,$(LOOP_DB),$(FUNC_SDC),$(CHECKS_DIR)/missing.spef,$(CHECKS_DIR)/loop_no_spef.log)
 	grep 'loop_slack: FAIL $(CHECKS_DIR)/missing.spef not found' $(CHECKS_DIR)/loop_no_spef.log
+
+# spare groups of the final database against the plan
+SPARE_DB ?= $(BUILD_DIR)/final.odb
+spare_session = SPARE_DB=$(1) $(CHECK_OPENROAD) scripts/spare_report.tcl > $(2) 2>&1
+
+spares: scripts/spare_report.tcl | $(CHECKS_DIR)
+	status=0; \
+	$(call spare_session,$(SPARE_DB),$(CHECKS_DIR)/spares.log) || status=1; \
+	grep '^spares:' $(CHECKS_DIR)/spares.log || status=1; \
+	exit $$status
+
+# a copy without group 0, with a nand gate of group 3 removed and a flop of group 5 free
+# to move must fail on each
+spares-fails: scripts/spare_report.tcl | $(CHECKS_DIR)
+	printf '%s\n' 'read_db $(SPARE_DB)' 'set block [ord::get_db_block]' \
+	  'foreach net [$$block getNets] { if {[string match spare_g* [$$net getName]]} { $$net setDoNotTouch 0 } }' \
+	  'foreach inst [$$block getInsts] { if {[string match spare_g00_* [$$inst getName]]} { $$inst setDoNotTouch 0; odb::dbInst_destroy $$inst } }' \
+	  '[$$block findInst spare_g03_nand2x1_1] setDoNotTouch 0' \
+	  'odb::dbInst_destroy [$$block findInst spare_g03_nand2x1_1]' \
+	  '[$$block findInst spare_g05_sdfhx1_1] setPlacementStatus PLACED' \
+	  'write_db $(CHECKS_DIR)/spares_broken.odb' | $(CHECK_OPENROAD) > $(CHECKS_DIR)/spares_broken_write.log 2>&1
+	! $(call spare_session,$(CHECKS_DIR)/spares_broken.odb,$(CHECKS_DIR)/spares_broken.log)
+	grep 'spares: FAIL spare_g03 holds 1 of 2 NAND2x1_ASAP7_75t_L' $(CHECKS_DIR)/spares_broken.log
+	grep 'spares: FAIL spare_g05_sdfhx1_1 is PLACED, not fixed' $(CHECKS_DIR)/spares_broken.log
+	grep -E 'spares: FAIL reach [0-9.]+ um exceeds $(SPARE_REACH_UM) um' $(CHECKS_DIR)/spares_broken.log

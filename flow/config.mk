@@ -61,6 +61,16 @@ export SCAN_APB_CHAINS = 1
 
 # placement
 export PLACE_DENSITY ?= 0.62
+
+# spare groups, as doc/spec.rst plans them. The stage plans a reach 2 um inside the
+# limit, for the legalizer's moves.
+export SPARE_REACH_UM ?= 30
+export SPARE_PLAN_REACH_UM ?= 28
+export SPARE_SEED_COLUMNS ?= 4
+export SPARE_SEED_ROWS ?= 3
+export SPARE_CELLS ?= 2 SDFHx1_ASAP7_75t_L lo 2 INVx2_ASAP7_75t_L lo 2 BUFx2_ASAP7_75t_L lo \
+  2 NAND2x1_ASAP7_75t_L hi 2 NOR2x1_ASAP7_75t_L lo 1 AOI22x1_ASAP7_75t_L hi 1 OAI22x1_ASAP7_75t_L hi \
+  1 XOR2x2_ASAP7_75t_L lo 1 XNOR2x2_ASAP7_75t_L lo 2 AO22x1_ASAP7_75t_L lo 1 OA22x2_ASAP7_75t_L hi
 export SETUP_MARGIN ?= 0
 
 # report

@@ -6,7 +6,7 @@
 # checks write beside it
 SIGNOFF_CHECKS = $(SIGNOFF_DIR)-checks
 SIGNOFF_STEPS = $(SIGNOFF_DIR)-steps
-SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(foreach step,invariants scan_shift reset_x clock_report loop_slack views_check views_read,$(SIGNOFF_STEPS)/$(step).log)
+SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(foreach step,invariants scan_shift reset_x clock_report loop_slack spares views_check views_read,$(SIGNOFF_STEPS)/$(step).log)
 SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)|^views_read: (PASS|FAIL)
 
 # a step's output goes to the screen and its log, and the log ends with its exit status,
@@ -28,6 +28,7 @@ signoff: synth floorplan pdn place cts grt route eco final gds views $(BUILD_DIR
 	  CLOCK_SPEF_SLOW=$(SIGNOFF_DIR)/parasitics/SS.spef CLOCK_SPEF_FAST=$(SIGNOFF_DIR)/parasitics/FF.spef,$(SIGNOFF_STEPS)/clock_report.log)
 	$(call logged,$(MAKE) loop-slack CHECKS_DIR=$(SIGNOFF_CHECKS) LOOP_DB=$(BUILD_DIR)/final.odb \
 	  LOOP_SPEF=$(SIGNOFF_DIR)/parasitics/SS.spef LOOP_CLOCK_TREE=1,$(SIGNOFF_STEPS)/loop_slack.log)
+	$(call logged,$(MAKE) spares CHECKS_DIR=$(SIGNOFF_CHECKS) SPARE_DB=$(BUILD_DIR)/final.odb,$(SIGNOFF_STEPS)/spares.log)
 	$(call logged,$(MAKE) views-check,$(SIGNOFF_STEPS)/views_check.log)
 	$(call logged,$(MAKE) views-read CHECKS_DIR=$(SIGNOFF_CHECKS),$(SIGNOFF_STEPS)/views_read.log)
 

@@ -125,7 +125,9 @@ def trace_chains(cells, ports, instances, drivers, loads):
             outputs = cell_models.signal_pins(cell, 'output')
             passing[name] = (inputs[0], outputs[0], cell_models.kind_of(cell) == 'inverter')
     gates = {name for name, cell in cells.items() if cell['gate']}
-    scan_flops = {name for name, (master, _) in instances.items() if master in scan_masters}
+    # spare flops stay off the chains, with their clock and inputs tied
+    spare_flops = {name for name, (master, _) in instances.items() if master in scan_masters and name.startswith('spare_')}
+    scan_flops = {name for name, (master, _) in instances.items() if master in scan_masters} - spare_flops
     if not scan_flops:
         fail('no scan flops in the netlist')
 
@@ -248,6 +250,9 @@ def trace_chains(cells, ports, instances, drivers, loads):
             placed[flop] = placed.get(flop, 0) + 1
     orphans = sorted(scan_flops - set(placed))
     twice = sorted(flop for flop, count in placed.items() if count > 1)
+    chained_spares = sorted(spare_flops & set(placed))
+    if chained_spares:
+        problems.append(f'{len(chained_spares)} spare flops on a chain, for example {chained_spares[0]}')
     if orphans:
         problems.append(f'{len(orphans)} scan flops on no chain, for example {orphans[0]}')
     if twice:
@@ -267,7 +272,7 @@ def trace_chains(cells, ports, instances, drivers, loads):
         if chain['domain'] not in DOMAINS:
             problems.append(f"chain {chain['index']} clocked from {chain['domain']}")
 
-    return chains, problems, len(scan_flops)
+    return chains, problems, len(scan_flops), len(spare_flops)
 
 
 def main():
@@ -298,11 +303,12 @@ def main():
     if unknown:
         fail(f'cells without Liberty: {" ".join(unknown[:10])}')
 
-    chains, problems, scan_flops = trace_chains(cells, ports, instances, drivers, loads)
+    chains, problems, scan_flops, spare_flops = trace_chains(cells, ports, instances, drivers, loads)
     for chain in chains:
         print(f"scan_shift: chain {chain['index']} domain {chain['domain']} length {len(chain['members'])} "
               f"inversion {chain['invert']}{' broken' if chain['broken'] else ''}")
-    print(f'scan_shift: {scan_flops} scan flops, {sum(len(chain["members"]) for chain in chains)} on chains')
+    print(f'scan_shift: {scan_flops} scan flops, {sum(len(chain["members"]) for chain in chains)} on chains, '
+          f'{spare_flops} spare flops outside them')
 
     # simulate with each chain's length and inversion from the trace
     models = os.path.join(arguments.work, 'cells.v')
@@ -361,7 +367,8 @@ def main():
         print(f'scan_shift: FAIL {problem}')
     if problems:
         return 1
-    print(f'scan_shift: PASS {len(chains)} chains, {scan_flops} scan flops, simulation {simulation_log}')
+    print(f'scan_shift: PASS {len(chains)} chains, {scan_flops} scan flops, {spare_flops} spare flops off the chains, '
+          f'simulation {simulation_log}')
     return 0
 
 

@@ -20,11 +20,20 @@ foreach {cell pin} [list $::env(TIELO_CELL) L $::env(TIEHI_CELL) H] {
   repair_tie_fanout -separation 2 $library/$cell/$pin
 }
 
+source flow/scripts/spares.tcl
+
 # electrical repair
 estimate_parasitics -placement
 repair_design
 detailed_placement
 check_placement
+
+# spares stay where the legalizer put them
+foreach inst [$block getInsts] {
+  if {[string match spare_g* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+  }
+}
 
 # setup repair at the slow corner. Scan inputs take no data in the functional mode, and
 # left as setup endpoints here, repair_timing strings dozens of buffers in front of them.
