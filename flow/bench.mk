@@ -26,7 +26,7 @@ BENCH_RUN = prlimit --fsize=50000000 --core=0 --stack=1000000000
 KIT_MACROS = $(foreach macro,$(MACROS),$(if $(wildcard models/$(macro).v),,$(macro)))
 bench_models = $(foreach macro,$(MACROS),$(or $(wildcard models/$(macro).v),$(1)/$(macro).v)) $(1)/clock_gate.v
 
-# build in folder $(1) from the rtl in folder $(2), invariants bound in
+# build in folder $(1) from the rtl in folder $(2), invariants and the files $(3) bound in
 define bench_build
 ( for tool in verilator make c++ python3 prlimit timeout; do \
     command -v $$tool > /dev/null || { echo "invariants: FAIL $$tool not found"; exit 1; }; \
@@ -47,7 +47,7 @@ define bench_build
     'endmodule' > $(1)/clock_gate.v; \
   echo "invariants: building the bench on $(2) in $(1)"; \
   $(BENCH_VERILATOR) --Mdir $(1)/obj -Itb -I$(2) -I. $(call bench_models,$(1)) \
-    $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) $(BENCH_FILES) $(INVARIANTS_FILE) > $(1)/build.log 2>&1 \
+    $(patsubst rtl/%,$(2)/%,$(RTL_FILES)) $(BENCH_FILES) $(INVARIANTS_FILE) $(3) > $(1)/build.log 2>&1 \
     || { tail -n 20 $(1)/build.log; echo "invariants: FAIL verilator stopped, see $(1)/build.log"; exit 1; }; \
   MAKEFLAGS= $(BENCH_COMPILE) -C $(1)/obj > $(1)/compile.log 2>&1 \
     || { tail -n 20 $(1)/compile.log; echo "invariants: FAIL bench not compiled, see $(1)/compile.log"; exit 1; } )
@@ -98,12 +98,25 @@ invariants:
 	@$(call bench_build,$(INVARIANTS_DIR),rtl)
 	@$(call bench_runs,$(INVARIANTS_DIR),$(BENCH_RUNS))
 
-# Each patch in tests/mutants brings back one mutant that the bench alone lets through.
-# Its assertion must fire on a copy of the rtl, in the run that shows it first.
+# Each patch in tests/mutants plants one fault in a copy of the rtl, and its assertion must
+# fire in the run named with it. The bench alone lets the first four through.
 INVARIANT_MUTANTS = \
   coefficient_read_any_access:coefficient_port_read:+test=framing \
   beat_last_without_total:beat_flags_held:+test=workload \
-  skid_user_without_beat:skid_held:+test=workload
+  skid_user_without_beat:skid_held:+test=workload \
+  credit_at_last_tap:last_taps_back_to_back:+test=backpressure \
+  skid_from_output:skid_loaded:+test=backpressure \
+  user_second_beat:first_beat_meets_empty:+test=backpressure \
+  ready_from_request:apb_no_stale_ready:+test=registers
+
+# Each fault of the bench's own APB master breaks one rule once, on the rtl as it is,
+# in a workload run. Only this target compiles the file that makes them.
+APB_FAULTS_FILE = tests/apb/mld_apb_faults.sv
+APB_FAULTS = \
+  setup_with_enable:apb_setup_first \
+  setup_dropped:apb_access_follows_setup \
+  enable_without_select:apb_enable_with_select \
+  access_held:apb_access_ends
 
 invariants-fails:
 	@status=0; \
@@ -133,8 +146,26 @@ invariants-fails:
 	    status=1; \
 	  fi; \
 	done; \
+	work=$(INVARIANTS_FAILS_DIR)/apb_faults; \
+	rm -rf $$work; \
+	mkdir -p $$work; \
+	runs=$$(for fault in $(APB_FAULTS); do printf '+test=workload +apb_fault=%s;' $${fault%%:*}; done); \
+	( $(call bench_build,$$work,rtl,$(APB_FAULTS_FILE)) && $(call bench_runs,$$work,$$runs) ) > $$work/invariants.log 2>&1; \
+	grep '^invariants: ' $$work/invariants.log | grep -v 'building the bench'; \
+	for fault in $(APB_FAULTS); do \
+	  name=$${fault%%:*}; \
+	  assertion=$${fault#*:}; \
+	  run=test=workload,apb_fault=$$name; \
+	  if grep -q "^invariants: FAIL $$run, assertion .*$$assertion" $$work/invariants.log \
+	    && grep -q "Assertion failed in .*\.$$assertion:" $$work/run.$$run.log; then \
+	    echo "invariants-fails: APB fault $$name caught by $$assertion"; \
+	  else \
+	    echo "invariants-fails: FAIL APB fault $$name not caught by $$assertion, see $$work"; \
+	    status=1; \
+	  fi; \
+	done; \
 	if [ $$status -ne 0 ]; then \
 	  echo "invariants-fails: FAIL"; \
 	  exit 1; \
 	fi; \
-	echo "invariants-fails: PASS every mutant caught"
+	echo "invariants-fails: PASS every mutant and APB fault caught"
