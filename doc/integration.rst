@@ -211,7 +211,8 @@ committed views with the ones it built (``[[rebuilt]]`` in ``signoff/mld.toml``)
    * - timing
      - ``mld_SS.lib``, ``mld_FF.lib``, committed
      - one corner per file, written with the clock ports driven ideally and without
-       derates, so that the chip applies its own
+       derates, so that the chip applies its own. ``VDD`` and ``VSS`` are ``pg_pin``
+       on the kit's supply voltage of the corner (0.63 V at SS, 0.77 V at FF).
    * - netlist
      - ``mld.v``
      - without fill and tap cells, no supply ports
@@ -227,8 +228,10 @@ file, and on a fast model that is no faster than the slow one. ``make views-read
 reads the views as a chip would, in a fresh OpenSTA session for each corner with the
 kit's Liberty, the netlist, the parasitics and ``mld_func.sdc`` alone, and holds the
 worst slack to the sign-off's within 1 ps. It also reads the abstract with the kit's
-technology LEF and checks its pins, directions and bus widths against both timing
-models. On run 19's database:
+technology LEF, checks its pins, directions and bus widths against both timing models,
+checks that obstructions and pins cover the whole outline on M1 to M9, and checks that
+both models declare ``VDD`` and ``VSS`` as supply pins on the voltage of the kit's
+libraries of their corner. On run 19's database:
 
 .. list-table::
    :header-rows: 1
@@ -253,17 +256,21 @@ Before the chip's clock tree is built, load one corner at a time or propagate th
 clocks, because OpenSTA subtracts the models' internal clock latency of the last
 corner read from ideal clocks.
 
+Spare cells
+-----------
+
+The block holds 34 groups of spare cells for metal-only changes, named
+``spare_gNN_*`` (``doc/spec.rst``, Spare cells). They are in the netlist, the GDS and
+the parasitics, with every input tied to a tie cell of their group and every output
+open, and they have no function. The spare flip-flops take no clock and stand outside
+the scan chains. A change on the chip's side of the block needs none of them.
+
 Known weaknesses
 ----------------
 
 - The SRAM macros have typical-only timing views and stated power, so paths through
   them, the accumulate loop, the timing models' macro arcs, power and IR drop are
   estimates.
-- The timing models list ``VDD`` and ``VSS`` as input pins without arcs, as OpenROAD
-  writes them. The netlist has no supply ports, so the chip leaves these pins
-  unconnected in timing.
 - The APB responder takes an access in its setup phase and does not read ``penable``.
 - The IR analysis rests on the assumed bump grid above.
-- The abstract's obstructions end 0.445 um short of the north edge, so a chip router
-  could place a wire in that strip. Keep chip routing out of it by a blockage.
 - The sign-off DRC covered 62 of the die's 308 windows.

@@ -77,13 +77,15 @@ views-check-fails: $(VIEW_DIR)/$(DESIGN)_SS.lib $(VIEW_DIR)/$(DESIGN)_FF.lib flo
 
 # the chip's first read of the views: a fresh sta a corner with the kit's liberty, the
 # netlist, spef and functional constraints, held to the sign-off's worst setup at SS and
-# hold at FF; then the abstract against both timing models, pin by pin
+# hold at FF; then the abstract's cover of the outline, and the abstract against both
+# timing models, pin by pin, with the supplies as pg_pin on the kit's voltages
 VIEWS_SIGNOFF_REPORT ?= $(SIGNOFF_DIR)/report.json
 VIEWS_TOLERANCE_PS ?= 1
 views_read_timing = VIEWS_READ=timing VIEWS_DIR=$(1) VIEWS_CORNER=$(2) VIEWS_LIBS="$(3) $(MACRO_LIB_FILES)" \
   VIEWS_SIGNOFF_REPORT=$(VIEWS_SIGNOFF_REPORT) VIEWS_TOLERANCE_PS=$(VIEWS_TOLERANCE_PS) \
   sta -no_init -exit scripts/views_read.tcl > $(4) 2>&1
-views_read_abstract = VIEWS_READ=abstract VIEWS_DIR=$(1) $(CHECK_OPENROAD) scripts/views_read.tcl > $(2) 2>&1
+views_read_abstract = VIEWS_READ=abstract VIEWS_DIR=$(1) VIEWS_KIT_LIB_SS=$(firstword $(LIB_FILES)) \
+  VIEWS_KIT_LIB_FF=$(firstword $(FAST_LIB_FILES)) $(CHECK_OPENROAD) scripts/views_read.tcl > $(2) 2>&1
 
 views-read: scripts/views_read.tcl | $(CHECKS_DIR)
 	status=0; \
@@ -95,15 +97,34 @@ views-read: scripts/views_read.tcl | $(CHECKS_DIR)
 	grep '^views_read:' $(CHECKS_DIR)/views_read_abstract.log || status=1; \
 	exit $$status
 
-# an abstract without the pin m_axis_tuser must fail
+# an abstract without the pin m_axis_tuser must fail, and so must one whose obstructions
+# stop 0.409 um short of the north edge, and a fast model whose VDD is a signal input on
+# the slow corner's voltage
+VIEWS_READ_CASES = pin_removed north_open signal_supply
+
 views-read-fails: scripts/views_read.tcl | $(CHECKS_DIR)
-	rm -rf $(CHECKS_DIR)/views_pin_removed
-	mkdir -p $(CHECKS_DIR)/views_pin_removed
-	cp $(addprefix $(VIEW_DIR)/,$(DESIGN)_SS.lib $(DESIGN)_FF.lib) $(CHECKS_DIR)/views_pin_removed/
-	sed '/^  PIN m_axis_tuser$$/,/^  END m_axis_tuser$$/d' $(VIEW_DIR)/$(DESIGN).lef > $(CHECKS_DIR)/views_pin_removed/$(DESIGN).lef
+	for case in $(VIEWS_READ_CASES); do \
+	  rm -rf $(CHECKS_DIR)/views_$$case; mkdir -p $(CHECKS_DIR)/views_$$case; \
+	  cp $(addprefix $(VIEW_DIR)/,$(DESIGN).lef $(DESIGN)_SS.lib $(DESIGN)_FF.lib) $(CHECKS_DIR)/views_$$case/; \
+	done
+	sed -i '/^  PIN m_axis_tuser$$/,/^  END m_axis_tuser$$/d' $(CHECKS_DIR)/views_pin_removed/$(DESIGN).lef
 	! grep -q 'PIN m_axis_tuser' $(CHECKS_DIR)/views_pin_removed/$(DESIGN).lef
 	! $(call views_read_abstract,$(CHECKS_DIR)/views_pin_removed,$(CHECKS_DIR)/views_read_pin_removed.log)
 	grep 'views_read: FAIL m_axis_tuser of $(DESIGN)_SS.lib is not a pin of $(DESIGN).lef' $(CHECKS_DIR)/views_read_pin_removed.log
+	sed -i '/^  OBS$$/,/^  END$$/s/^\( *RECT .*\) 138.24 ;$$/\1 137.831 ;/' $(CHECKS_DIR)/views_north_open/$(DESIGN).lef
+	grep -q 'RECT  0 0 217.296 137.831 ;' $(CHECKS_DIR)/views_north_open/$(DESIGN).lef
+	! $(call views_read_abstract,$(CHECKS_DIR)/views_north_open,$(CHECKS_DIR)/views_read_north_open.log)
+	for layer in M1 M2 M3 M4 M5 M6 M7; do \
+	  grep "views_read: FAIL $$layer open from (0, 137.831) to (217.296, 138.24) um, 217.296 by 0.409 um along the north edge" \
+	    $(CHECKS_DIR)/views_read_north_open.log || exit 1; \
+	done
+	sed -i -e 's/^    pg_pin (VDD) {$$/    pin("VDD") {/' -e 's/voltage_name : VDD;/direction : input;/' \
+	  -e '/pg_type : primary_power;/d' -e 's/voltage_map (VDD, [0-9.]*);/voltage_map (VDD, 0.63);/' \
+	  $(CHECKS_DIR)/views_signal_supply/$(DESIGN)_FF.lib
+	! $(call views_read_abstract,$(CHECKS_DIR)/views_signal_supply,$(CHECKS_DIR)/views_read_signal_supply.log)
+	grep 'views_read: FAIL supply VDD of $(DESIGN)_FF.lib has direction input, not power' $(CHECKS_DIR)/views_read_signal_supply.log
+	grep 'views_read: FAIL VDD is a signal pin of $(DESIGN)_FF.lib' $(CHECKS_DIR)/views_read_signal_supply.log
+	grep 'views_read: FAIL voltage_map VDD is 0.63 V in $(DESIGN)_FF.lib, 0.77 V in ' $(CHECKS_DIR)/views_read_signal_supply.log
 
 # pin map of the committed abstract, for the integration notes
 pin-table: views/$(DESIGN).lef scripts/pin_table.py

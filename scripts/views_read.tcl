@@ -82,12 +82,122 @@ switch $part {
       exit 1
     }
 
+    # obstructions and pins on every routing layer up to the straps, against the outline
+    set failures 0
+    set unit [expr {double([[ord::get_db_tech] getDbUnitsPerMicron])}]
+    set macro_width [$master getWidth]
+    set macro_height [$master getHeight]
+    set shapes [dict create]
+    foreach box [$master getObstructions] {
+      dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    foreach term [$master getMTerms] {
+      foreach mpin [$term getMPins] {
+        foreach box [$mpin getGeometry] {
+          if {[$box getTechLayer] ne "NULL"} {
+            dict lappend shapes [[$box getTechLayer] getName] [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+          }
+        }
+      }
+    }
+
+    proc open_areas {rects width height} {
+      set xs [list 0 $width]
+      set ys [list 0 $height]
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        lappend xs [expr {min(max($x0, 0), $width)}] [expr {min(max($x1, 0), $width)}]
+        lappend ys [expr {min(max($y0, 0), $height)}] [expr {min(max($y1, 0), $height)}]
+      }
+      set xs [lsort -integer -unique $xs]
+      set ys [lsort -integer -unique $ys]
+
+      # cells of the grid that the rectangles cover
+      foreach rect $rects {
+        lassign $rect x0 y0 x1 y1
+        set i0 [lsearch -exact -sorted -integer $xs [expr {min(max($x0, 0), $width)}]]
+        set i1 [lsearch -exact -sorted -integer $xs [expr {min(max($x1, 0), $width)}]]
+        set j0 [lsearch -exact -sorted -integer $ys [expr {min(max($y0, 0), $height)}]]
+        set j1 [lsearch -exact -sorted -integer $ys [expr {min(max($y1, 0), $height)}]]
+        for {set j $j0} {$j < $j1} {incr j} {
+          for {set i $i0} {$i < $i1} {incr i} {
+            set covered($i,$j) 1
+          }
+        }
+      }
+
+      # open runs row by row, joined into rectangles where rows repeat them
+      set areas {}
+      set active [dict create]
+      for {set j 0} {$j < [llength $ys] - 1} {incr j} {
+        set runs {}
+        set start ""
+        for {set i 0} {$i < [llength $xs]} {incr i} {
+          set open [expr {$i < [llength $xs] - 1 && ![info exists covered($i,$j)]}]
+          if {$open && $start eq ""} {
+            set start [lindex $xs $i]
+          } elseif {!$open && $start ne ""} {
+            lappend runs [list $start [lindex $xs $i]]
+            set start ""
+          }
+        }
+        set next [dict create]
+        foreach run $runs {
+          dict set next $run [expr {[dict exists $active $run] ? [dict get $active $run] : [lindex $ys $j]}]
+        }
+        dict for {run bottom} $active {
+          if {![dict exists $next $run]} {
+            lappend areas [list [lindex $run 0] $bottom [lindex $run 1] [lindex $ys $j]]
+          }
+        }
+        set active $next
+      }
+      dict for {run bottom} $active {
+        lappend areas [list [lindex $run 0] $bottom [lindex $run 1] $height]
+      }
+      return $areas
+    }
+
+    set top [[[ord::get_db_tech] findLayer [setting SUPPLY_PIN_LAYER]] getRoutingLevel]
+    set layers {}
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set level [$layer getRoutingLevel]
+      if {[$layer getType] ne "ROUTING" || $level < 1 || $level > $top} {
+        continue
+      }
+      set layer [$layer getName]
+      lappend layers $layer
+      set rects [expr {[dict exists $shapes $layer] ? [dict get $shapes $layer] : {}}]
+      set areas [open_areas $rects $macro_width $macro_height]
+      foreach area [lrange $areas 0 3] {
+        lassign $area x0 y0 x1 y1
+        set edges {}
+        if {$x1 - $x0 >= $y1 - $y0} {
+          if {$y0 == 0} {lappend edges south}
+          if {$y1 == $macro_height} {lappend edges north}
+        } else {
+          if {$x0 == 0} {lappend edges west}
+          if {$x1 == $macro_width} {lappend edges east}
+        }
+        set place [expr {[llength $edges] ? "along the [join $edges { and }] edge" : "inside the outline"}]
+        puts [format "views_read: FAIL %s open from (%g, %g) to (%g, %g) um, %g by %g um %s" $layer \
+          [expr {$x0 / $unit}] [expr {$y0 / $unit}] [expr {$x1 / $unit}] [expr {$y1 / $unit}] \
+          [expr {($x1 - $x0) / $unit}] [expr {($y1 - $y0) / $unit}] $place]
+      }
+      if {[llength $areas] > 4} {
+        puts "views_read: FAIL $layer open in [expr {[llength $areas] - 4}] more areas"
+      }
+      incr failures [llength $areas]
+    }
+    puts [format "views_read: %s to %s checked for cover over the outline of %g by %g um" \
+      [lindex $layers 0] [lindex $layers end] [expr {$macro_width / $unit}] [expr {$macro_height / $unit}]]
+
     # signal pins, bit by bit, and bus widths, from the abstract
     set pins(lef) [dict create]
-    set supplies {}
+    set supplies [dict create]
     foreach term [$master getMTerms] {
       if {[$term getSigType] in {POWER GROUND}} {
-        lappend supplies [$term getName]
+        dict set supplies [$term getName] [string tolower [$term getSigType]]
         continue
       }
       dict set pins(lef) [$term getName] [string tolower [$term getIoType]]
@@ -95,7 +205,6 @@ switch $part {
 
     # and from each timing model
     set models {}
-    set failures 0
     foreach corner {SS FF} {
       set name ${design}_$corner
       set path [require $views/$name.lib]
@@ -105,7 +214,6 @@ switch $part {
         puts "views_read: FAIL no cell $design in $path"
         exit 1
       }
-      # write_timing_model gives the supplies as inputs without arcs
       set timed {}
       foreach arcs [$cell timing_arc_sets] {
         foreach port [list [$arcs from] [$arcs to]] {
@@ -119,9 +227,14 @@ switch $part {
       while {[$ports has_next]} {
         set port [$ports next]
         set direction [sta::liberty_port_direction $port]
-        if {[$port bus_name] in $supplies} {
-          if {$direction ni {input power ground} || [dict exists $timed [$port bus_name]]} {
-            puts "views_read: FAIL supply [$port bus_name] is a timed $direction pin of $name.lib"
+        if {[dict exists $supplies [$port bus_name]]} {
+          set use [dict get $supplies [$port bus_name]]
+          if {$direction ne $use} {
+            puts "views_read: FAIL supply [$port bus_name] of $name.lib has direction $direction, not $use"
+            incr failures
+          }
+          if {[dict exists $timed [$port bus_name]]} {
+            puts "views_read: FAIL supply [$port bus_name] has timing arcs in $name.lib"
             incr failures
           }
           continue
@@ -138,6 +251,71 @@ switch $part {
       }
       $ports finish
       lappend models $name
+
+      # pg_pin types and voltages, against the kit's voltage_map of the corner
+      set kit [require [setting VIEWS_KIT_LIB_$corner]]
+      set stream [open $kit]
+      if {[file extension $kit] eq ".gz"} {
+        zlib push gunzip $stream
+      }
+      set kit_voltages [dict create]
+      while {[gets $stream line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} {
+        if {[regexp {^\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)} $line -> voltage value]} {
+          dict set kit_voltages $voltage $value
+        }
+      }
+      close $stream
+      set stream [open $path]
+      set text [read $stream]
+      close $stream
+      set voltages [dict create]
+      foreach {line voltage value} [regexp -all -inline -line {^\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)} $text] {
+        dict set voltages $voltage $value
+      }
+      set pg_pins [dict create]
+      foreach {group pin body} [regexp -all -inline {pg_pin\s*\(\s*"?(\w+)"?\s*\)\s*\{([^{}]*)\}} $text] {
+        set pg_type ""
+        set voltage ""
+        regexp {pg_type\s*:\s*"?(\w+)"?} $body -> pg_type
+        regexp {voltage_name\s*:\s*"?(\w+)"?} $body -> voltage
+        dict set pg_pins $pin [list $pg_type $voltage]
+      }
+      dict for {voltage value} $voltages {
+        if {![dict exists $kit_voltages $voltage]} {
+          puts "views_read: FAIL voltage_map $voltage of $name.lib is not in [file tail $kit]"
+          incr failures
+        } elseif {$value != [dict get $kit_voltages $voltage]} {
+          puts "views_read: FAIL voltage_map $voltage is $value V in $name.lib,\
+            [dict get $kit_voltages $voltage] V in [file tail $kit]"
+          incr failures
+        }
+      }
+      set figures {}
+      dict for {supply use} $supplies {
+        if {[regexp "(^|\\n)\\s*pin\\s*\\(\\s*\"?$supply\"?\\s*\\)" $text]} {
+          puts "views_read: FAIL $supply is a signal pin of $name.lib"
+          incr failures
+        }
+        if {![dict exists $pg_pins $supply]} {
+          puts "views_read: FAIL no pg_pin $supply in $name.lib"
+          incr failures
+          continue
+        }
+        lassign [dict get $pg_pins $supply] pg_type voltage
+        if {$pg_type ne "primary_$use"} {
+          puts "views_read: FAIL pg_pin $supply of $name.lib is '$pg_type', not primary_$use"
+          incr failures
+        }
+        if {![dict exists $voltages $voltage]} {
+          puts "views_read: FAIL no voltage_map '$voltage' for pg_pin $supply in $name.lib"
+          incr failures
+        } else {
+          lappend figures "$supply [dict get $voltages $voltage] V"
+        }
+      }
+      if {[llength $figures]} {
+        puts "views_read: $name.lib supplies as pg_pin: [join $figures {, }], as [file tail $kit] maps them"
+      }
     }
 
     proc widths {bits} {
@@ -178,9 +356,9 @@ switch $part {
     puts [format "views_read: %d signal pins in %d buses and %d single pins, supplies %s, %s.lef against %s" \
       [dict size $pins(lef)] [dict size $width(lef)] \
       [expr {[dict size $pins(lef)] - [tcl::mathop::+ 0 {*}[dict values $width(lef)]]}] \
-      [join $supplies { and }] $design [join $models { and }]]
+      [join [dict keys $supplies] { and }] $design [join $models { and }]]
     if {$failures} {
-      puts "views_read: FAIL $failures pin mismatches"
+      puts "views_read: FAIL $failures faults in the abstract and timing models"
       exit 1
     }
     puts "views_read: PASS abstract"

@@ -17,6 +17,20 @@ if {[info exists ::env(VIEW_INPUT)]} {
 switch $view {
   lef {
     read_db $::env(VIEW_INPUT)
+
+    # write_abstract_lef obstructs the extent of the block's shapes, which ends short of
+    # the north edge, where no pin is. A die-sized obstruction on every layer up to the
+    # straps, made in this session alone, widens that extent to the outline.
+    set block [ord::get_db_block]
+    set die [$block getDieArea]
+    set top [[[ord::get_db_tech] findLayer $::env(SUPPLY_PIN_LAYER)] getRoutingLevel]
+    foreach layer [[ord::get_db_tech] getLayers] {
+      set level [$layer getRoutingLevel]
+      if {[$layer getType] eq "ROUTING" && $level >= 1 && $level <= $top} {
+        odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
+      }
+    }
+
     write_abstract_lef -bloat_occupied_layers $::env(VIEW_OUTPUT)
     first_line $::env(VIEW_OUTPUT) "# written by $origin"
   }
@@ -37,8 +51,10 @@ switch $view {
     # clock-to-output delays
     source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
     set corner $::env(VIEW_CORNER)
+    set libraries {}
     foreach lib [concat $::env(LIB_FILES) $::env(MACRO_LIB_FILES)] {
-      read_liberty [string map [list _SS_ _${corner}_] $lib]
+      lappend libraries [string map [list _SS_ _${corner}_] $lib]
+      read_liberty [lindex $libraries end]
     }
     read_db $::env(VIEW_INPUT)
     set ::clock_tree_built $::env(VIEW_CLOCK_TREE)
@@ -63,7 +79,75 @@ switch $view {
       estimate_parasitics -placement
     }
     write_timing_model -library_name $::env(DESIGN)_$corner $::env(VIEW_OUTPUT)
-    first_line $::env(VIEW_OUTPUT) "/* written by $origin */"
+
+    # write_timing_model gives the supplies as signal inputs. They are rewritten as pg_pin,
+    # on the voltages that the kit's cell libraries of this corner map.
+    set voltages [dict create]
+    foreach lib $libraries {
+      set stream [open $lib]
+      if {[file extension $lib] eq ".gz"} {
+        zlib push gunzip $stream
+      }
+      while {[gets $stream line] >= 0 && ![regexp {^\s*cell\s*\(} $line]} {
+        if {[regexp {^\s*voltage_map\s*\(\s*(\w+)\s*,\s*([-0-9.eE+]+)\s*\)} $line -> name value]} {
+          if {[dict exists $voltages $name] && [dict get $voltages $name] != $value} {
+            error "$lib maps $name to $value V, another library to [dict get $voltages $name] V"
+          }
+          dict set voltages $name $value
+        }
+      }
+      close $stream
+    }
+
+    set power {}
+    set ground {}
+    foreach net [[ord::get_db_block] getNets] {
+      switch [$net getSigType] {
+        POWER {lappend power [$net getName]}
+        GROUND {lappend ground [$net getName]}
+      }
+    }
+    if {[llength $power] != 1 || [llength $ground] != 1} {
+      error "expected one power and one ground net, found '$power' and '$ground'"
+    }
+
+    set stream [open $::env(VIEW_OUTPUT)]
+    set text [read $stream]
+    close $stream
+    set maps ""
+    set pg_pins ""
+    foreach {name type} [list $power primary_power $ground primary_ground] {
+      if {![dict exists $voltages $name]} {
+        error "no voltage_map $name in the $corner libraries"
+      }
+      set pattern [string map [list NAME $name] {\n *pin\("NAME"\) \{[^{}]*\}}]
+      if {![regsub $pattern $text "" text]} {
+        error "$::env(VIEW_OUTPUT): no untimed pin $name to replace"
+      }
+      append maps "  voltage_map ($name, [dict get $voltages $name]);\n"
+      append pg_pins "    pg_pin ($name) {\n      voltage_name : $name;\n      pg_type : $type;\n    }\n"
+    }
+    if {![regsub {\n *nom_voltage *:[^\n]*\n} $text "&$maps" text]} {
+      error "$::env(VIEW_OUTPUT): no nom_voltage"
+    }
+    if {![regsub {\n *cell *\([^\n]*\{\n} $text "&$pg_pins" text]} {
+      error "$::env(VIEW_OUTPUT): no cell"
+    }
+
+    # every pin and bus of the cell on the one supply pair
+    set lines {}
+    set depth 0
+    foreach line [split $text \n] {
+      lappend lines $line
+      if {$depth == 2 && [regexp {^\s*(pin|bus)\(} $line]} {
+        lappend lines "      related_power_pin : $power;" "      related_ground_pin : $ground;"
+      }
+      incr depth [expr {[regexp -all {\{} $line] - [regexp -all {\}} $line]}]
+    }
+    set stream [open $::env(VIEW_OUTPUT) w]
+    puts -nonewline $stream [join $lines \n]
+    close $stream
+    first_line $::env(VIEW_OUTPUT) "/* written by $origin, supplies rewritten as pg_pin */"
   }
 
   sdc {
