@@ -27,14 +27,24 @@ proc classify {iterm gate} {
     error "[$inst getName] ([$master getName]) on the clock is neither a flop, a macro nor a clock gate"
   }
 }
+proc driver_and_loads {net} {
+  set driver ""
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set driver $iterm
+    } elseif {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  return [list $driver $loads]
+}
 foreach iterm [$clock_net getITerms] {
   set inst [$iterm getInst]
   if {[string match ICG* [[$inst getMaster] getName]]} {
     dict set gates [$inst getName] $inst
-    foreach gated [[[$inst findITerm GCLK] getNet] getITerms] {
-      if {[$gated isInputSignal]} {
-        classify $gated [$inst getName]
-      }
+    foreach gated [lindex [driver_and_loads [[$inst findITerm GCLK] getNet]] 1] {
+      classify $gated [$inst getName]
     }
   } else {
     classify $iterm ""
@@ -382,15 +392,7 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver ""
-  set loads {}
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    } elseif {[$iterm isInputSignal]} {
-      lappend loads $iterm
-    }
-  }
+  lassign [driver_and_loads $net] driver loads
   if {$driver eq "" || ![llength $loads] || ![string match clkbuf_* [[$driver getInst] getName]]} {
     continue
   }
@@ -430,19 +432,14 @@ foreach net [$block getNets] {
   if {[$net getSigType] ne "CLOCK"} {
     continue
   }
-  set driver ""
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set driver $iterm
-    }
-  }
+  lassign [driver_and_loads $net] driver loads
   if {$driver eq ""} {
     continue
   }
   set far {}
-  foreach iterm [$net getITerms] {
+  foreach iterm $loads {
     set master [[$iterm getInst] getMaster]
-    if {![$iterm isInputSignal] || ![$master isSequential] || [string match ICG* [$master getName]]} {
+    if {![$master isSequential] || [string match ICG* [$master getName]]} {
       continue
     }
     if {[distance [pin_location $iterm] [pin_location $driver]] > $reach} {
@@ -491,10 +488,7 @@ refresh_timing
 # sinks below a branch, and their sta pins
 proc branch_sinks {net} {
   set found {}
-  foreach iterm [$net getITerms] {
-    if {![$iterm isInputSignal]} {
-      continue
-    }
+  foreach iterm [lindex [driver_and_loads $net] 1] {
     set inst [$iterm getInst]
     set master [$inst getMaster]
     if {[$master isBlock] || [$master isSequential]} {
@@ -541,10 +535,8 @@ set delay_master [$db findMaster $::env(CLOCK_DELAY_BUFFER)]
 set skew $::env(CLOCK_SKEW_TARGET)
 set advance $::env(CLOCK_MACRO_ADVANCE)
 foreach net $root_nets {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      dict lappend delay_points $net $iterm
-    }
+  foreach iterm [lindex [driver_and_loads $net] 1] {
+    dict lappend delay_points $net $iterm
   }
 }
 set steps [dict create]
