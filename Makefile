@@ -97,13 +97,19 @@ include flow/views.mk
 include flow/signoff.mk
 include flow/bench.mk
 
-# continuous integration: the bench on the rtl, its bound invariants, then the flow through placement with its
-# own checks and the sign-off tool's early constraint checks on the placed database
+# continuous integration, in two independent halves side by side: the bench on the rtl
+# with its bound invariants, and the flow through placement with its own checks and the
+# sign-off tool's early constraint checks on the placed database
 SIGNOFF = signoff run signoff/mld.toml
-.PHONY: ci
+.PHONY: ci ci-function ci-layout
 ci:
+	$(MAKE) -j 2 ci-function ci-layout
+
+ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
-	$(MAKE) invariants invariants-fails
-	$(MAKE) place report check check-fails
-	$(MAKE) spares spares-fails SPARE_DB=$(BUILD_DIR)/place.odb
+	$(MAKE) -j 1 invariants invariants-fails
+
+ci-layout:
+	$(MAKE) -j 1 place report check check-fails
+	$(MAKE) -j 1 spares spares-fails SPARE_DB=$(BUILD_DIR)/place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/place.odb --out build/signoff-early -j 4
