@@ -59,8 +59,9 @@ $(BUILD_DIR)/final.gds: $(BUILD_DIR)/final.def flow/scripts/gds.py $(LAYER_MAP)
 	  --output $@ > $(LOG_DIR)/gds.log 2>&1 || (tail -n 20 $(LOG_DIR)/gds.log; exit 1)
 	tail -n 1 $(LOG_DIR)/gds.log
 
-$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds flow/scripts/picture.py
-	$(PYTHON_EXE) flow/scripts/picture.py --gds $< --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --output $@
+$(BUILD_DIR)/layout.png: $(BUILD_DIR)/final.gds $(BUILD_DIR)/final.def flow/scripts/picture.py
+	$(PYTHON_EXE) flow/scripts/picture.py --gds $< --def $(BUILD_DIR)/final.def \
+	  --layers $(PLATFORM_DIR)/KLayout/asap7.lyp --output $@
 
 # metal-only change with the spares on a copy of the final database: the change file
 # connects spare inputs to existing nets, and only the touched nets are routed again

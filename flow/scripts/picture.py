@@ -1,4 +1,5 @@
 import argparse
+import re
 
 import pya
 
@@ -7,6 +8,7 @@ parser.add_argument("--gds", required=True)
 parser.add_argument("--layers", required=True)
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--output", required=True)
+parser.add_argument("--def", dest="def_file", help="marks the spare groups found in this DEF")
 arguments = parser.parse_args()
 
 view = pya.LayoutView()
@@ -28,6 +30,30 @@ for layer in view.each_layer():
         layer.dither_pattern = 0
     else:
         layer.visible = False
+
+# each spare group as a black square of 5 um, since its cells are too small to see
+if arguments.def_file:
+    with open(arguments.def_file) as stream:
+        text = stream.read()
+    units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    groups = {}
+    for name, x, y in re.findall(r"- (spare_g\d+)_\S+ \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", text):
+        groups.setdefault(name, []).append((int(x) / units, int(y) / units))
+    if not groups:
+        raise SystemExit(f"no spare cells in {arguments.def_file}")
+    layout = view.cellview(0).layout()
+    marks = layout.layer(255, 0)
+    for points in groups.values():
+        x = sum(point[0] for point in points) / len(points)
+        y = sum(point[1] for point in points) / len(points)
+        layout.top_cell().shapes(marks).insert(pya.DBox(x - 2.5, y - 2.5, x + 2.5, y + 2.5))
+    mark = pya.LayerPropertiesNode()
+    mark.source = "255/0@1"
+    mark.fill_color = 0x000000
+    mark.frame_color = 0x000000
+    mark.dither_pattern = 0
+    view.insert_layer(view.end_layers(), mark)
+    print(f"picture: {len(groups)} spare groups marked")
 
 box = view.cellview(0).layout().top_cell().dbbox()
 view.zoom_box(box)
