@@ -37,6 +37,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the scan chains are stitched after global placement, and scan_en is 0 in functional mode"
 
+# spare cells need no entry: their inputs are tied and their outputs open, and the
+# structure, equiv, rtl and crossings checks pass with them. The spare flip-flops take no
+# clock and stand outside the chains (doc/spec.rst, Spare cells), and make scan-shift
+# counts them there.
+
 # outline, fixed at rtl freeze
 [[goal]]
 figure = "die_area_um2"
