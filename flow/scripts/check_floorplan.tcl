@@ -297,9 +297,19 @@ check {[tcl::mathfunc::max {*}$lengths] - [tcl::mathfunc::min {*}$lengths] <= 1}
 set scan_enable_loads [lmap iterm [loads_of [[$block findBTerm scan_en] getNet]] {expr {[string match *dbBTerm* $iterm] ? "" : [$iterm getInst]}}]
 set unchained 0
 set unenabled 0
+set spares 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
+    continue
+  }
+
+  # spare flops stay off the chains, with their inputs tied
+  if {[string match spare_g* [$inst getName]]} {
+    if {[dict exists $chained [$inst getName]]} {
+      check 0 "spare [$inst getName] is on a chain"
+    }
+    incr spares [[$inst getMaster] isSequential]
     continue
   }
   if {[[$inst getMaster] isSequential] && ![string match ICG* $master]} {
@@ -313,6 +323,7 @@ foreach inst [$block getInsts] {
 }
 check {$unchained == 0} "$unchained flops are not scan flops on a chain"
 check {$unenabled == 0} "$unenabled scan flops are not enabled by scan_en"
+puts "scan chains: $spares spare flops off the chains"
 
 if {$failures} {
   puts "floorplan check: $failures failures in $database"
