@@ -1714,35 +1714,35 @@ MACRO mld
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER LVTP ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER RVTN ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER RVTP ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER SLVTN ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER SLVTP ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M1 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M2 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M3 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M4 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M5 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M6 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M7 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M8 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
     LAYER M9 ;
-     RECT  0 0 217.296 137.831 ;
+     RECT  0 0 217.296 138.24 ;
   END
 END mld
 END LIBRARY

@@ -31,13 +31,20 @@ proc spare_connect {inst_name pin net_name} {
   if {$inst eq "NULL" || $net eq "NULL"} {
     error "spare_eco: $inst_name or $net_name not found"
   }
+  # spares and their ties are dont_touch, which holds for the edit alone
   set iterm [$inst findITerm $pin]
   set old [$iterm getNet]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
   if {$old ne "NULL"} {
     lappend touched $old
+    set tie_held [$old isDoNotTouch]
+    $old setDoNotTouch 0
     $iterm disconnect
+    $old setDoNotTouch $tie_held
   }
   $iterm connect $net
+  $inst setDoNotTouch $held
   lappend touched $net
   puts "spare_eco: $inst_name/$pin from [expr {$old eq "NULL" ? "open" : [$old getName]}] to $net_name"
 }
