@@ -5,7 +5,7 @@ mld integration notes
 instances, one per polarization, each fed by its own azimuth compressor on its west
 side and feeding the output formatter across a channel on its east side. Ports,
 registers and their behaviour are specified in ``doc/interface.rst``. The figures
-below are those of run 19, the sign-off of release 1.0 (``runs/r19_release.rst``).
+below are those of run 21, the sign-off of release 1.1 (``runs/r21_release.rst``).
 
 Placement
 ---------
@@ -75,7 +75,7 @@ Clocks and resets
 The insertion delay of ``clk`` from the pin to the block's sinks is limited to
 350 ps and its skew to 80 ps, so that the block balances with the azimuth compressor
 and the output formatter. Measured with ``make clock-report`` on the final database
-and the sign-off extraction of run 19 (late arrival with the 5% derate, over 8,959
+and the sign-off extraction of run 21 (late arrival with the 5% derate, over 8,959
 registers and the 9 macro clock pins):
 
 .. list-table::
@@ -85,11 +85,11 @@ registers and the 9 macro clock pins):
      - insertion delay
      - skew
    * - SS
-     - 273.7 ps
-     - 71.9 ps
+     - 271.6 ps
+     - 71.2 ps
    * - FF
-     - 188.1 ps
-     - 49.7 ps
+     - 185.8 ps
+     - 48.7 ps
 
 Both resets are synchronous and active low, so both clocks must run while a reset is
 asserted. At power-up ``presetn`` must be asserted before or together with ``rst_n``
@@ -129,7 +129,8 @@ Budgets count from the mean clock arrival at the block's registers.
 
 In the handed-off constraints every budget is counted from the clock pin of one named
 register, the one nearest the mean arrival at both SS and FF (``-reference_pin``).
-In run 19 these registers lie within 0.1 ps of the mean. The constraints therefore
+In run 21 they are ``u_ifft.g_stage[2].u_stage.line_real[6][15]_reg`` for ``clk`` and
+``u_apb.req_addr[4]_reg`` for ``pclk``. The constraints therefore
 hold for the block's netlist and parasitics as handed off, and must be written again
 by ``make views`` after any change of the layout.
 
@@ -231,7 +232,7 @@ worst slack to the sign-off's within 1 ps. It also reads the abstract with the k
 technology LEF, checks its pins, directions and bus widths against both timing models,
 checks that obstructions and pins cover the whole outline on M1 to M9, and checks that
 both models declare ``VDD`` and ``VSS`` as supply pins on the voltage of the kit's
-libraries of their corner. On run 19's database:
+libraries of their corner. On run 21's database:
 
 .. list-table::
    :header-rows: 1
@@ -240,17 +241,18 @@ libraries of their corner. On run 19's database:
      - views read by OpenSTA
      - sign-off
    * - worst setup slack, ``func``, SS
-     - 11.661 ps
-     - 11.661 ps
+     - 11.877 ps
+     - 11.877 ps
    * - worst hold slack, ``func``, FF
-     - 7.698 ps
-     - 7.698 ps
+     - 9.547 ps
+     - 9.547 ps
 
 The two reads agree to within 0.001 ps, because the handed-off parasitics are the same
 extraction as the sign-off's and both worst paths run between registers. The reference
 registers of the handed-off constraints may differ from those the sign-off chooses at
 each corner, but both lie next to the mean arrival (the handed-off ones within 0.1 ps of
-it in run 19), so paths from and to the ports would move by no more than that.
+it in run 19, the last run that measured it), so paths from and to the ports would move
+by no more than that.
 
 Before the chip's clock tree is built, load one corner at a time or propagate the
 clocks, because OpenSTA subtracts the models' internal clock latency of the last

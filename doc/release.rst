@@ -1,5 +1,141 @@
-mld release 1.0
-===============
+mld releases
+============
+
+Release 1.1
+-----------
+
+Release 1.1 of ``mld`` is commit ``62876ea``. Run 21 cloned that commit into an empty
+folder and ran ``make signoff`` once, which rebuilt every stage from synthesis to the
+hand-off views, ran the sign-off command with ``--record`` and then the project's own
+checks. ``signoff run signoff/mld.toml --release`` followed on the same build. Both
+ended ``SIGNOFF PASS``: 30 checks passed in the first and 31 in the release run, with
+frozen, antenna and levels not applicable.
+The run's record is ``runs/r21_release.rst`` and its figures are in ``runs/signoff.csv``.
+The RTL is unchanged from release 1.0 (frozen at ``9aa8308``), and release 1.0 still
+builds from its commit: a clean clone of ``d1b0558`` placed the block into a database
+equal byte for byte to run 19's.
+
+Changes from 1.0
+~~~~~~~~~~~~~~~~
+
+- 34 groups of spare cells, 646 cells with 68 flip-flops, placed and fixed in the
+  placement stage within 30 um of every row point (``doc/spec.rst``, Spare cells).
+  ``make spares`` reports them from the final database, and ``make spare-eco`` makes a
+  metal-only change with them on a copy of it. A trial change connected a spare NAND
+  gate and a spare flip-flop to existing nets and passed the ``frozen``, ``lvs`` and
+  ``routing`` checks of its own configuration (``signoff/spare_trial/mld.toml``).
+- The abstract obstructs the whole outline on M1 to M9, pins inside it, so the chip
+  needs no blockage along the north edge.
+- The timing models declare ``VDD`` and ``VSS`` as ``pg_pin`` on the kit's voltage of
+  their corner, with a voltage map.
+- ``make views-read`` checks both, and its failure demonstration covers an uncovered
+  edge strip and a supply written as a signal pin.
+- ``make invariants-fails`` sees every bound invariant and every APB assertion fire on
+  a bad input, and ``make eco-fails`` sees the ECO stop on a planted router marker.
+- The tree script finds a clock net's driver and loads in one procedure; the tree
+  stage's database is unchanged by it.
+
+Figures
+~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - run 21 (1.1)
+     - run 19 (1.0)
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty
+     - 1.125 GHz
+     - met, worst setup +11.9 ps
+     - +11.7 ps
+   * - hold at FF, SS and TT, 10 ps uncertainty
+     - not negative
+     - +9.5 ps worst over both modes
+     - +7.7 ps
+   * - sustained line rate
+     - at most 272 cycles a line
+     - 256
+     - 256
+   * - insertion delay of ``clk``
+     - at most 350 ps
+     - 271.6 ps at SS, 185.8 ps at FF
+     - 273.7 and 188.1 ps
+   * - skew of ``clk``, macros included
+     - at most 80 ps
+     - 71.2 ps at SS, 48.7 ps at FF
+     - 71.9 and 49.7 ps
+   * - stream port registers from the mean arrival
+     - 30 ps
+     - -27.0 to +12.0 ps at SS
+     - -27.4 to +12.2 ps
+   * - accumulate loop setup at SS
+     - not negative
+     - +14.3 ps (estimate)
+     - +13.9 ps
+   * - SLVT share
+     - at most 35%
+     - 3.7%
+     - 3.8%
+   * - static IR drop
+     - at most 3% a rail
+     - 1.92% ``VDD``, 1.72% ``VSS`` (estimate)
+     - 1.92% and 1.72%
+   * - spare cell reach
+     - at most 30 um
+     - 25.9 um, 34 groups
+     - no spares
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - drc and lvs pass
+     - pass
+
+Every figure is at least as good as in release 1.0. The block draws 76.7 mW on the
+sustained workload at TT (estimate), and its standard-cell area grew from 9,600.6 to
+9,681.8 um2, of which the spares take 83.0 um2. Figures that rest on the SRAMs'
+typical-only timing views and stated power are estimates.
+
+Hand-off views
+~~~~~~~~~~~~~~
+
+The five small views were rebuilt by run 21 equal byte for byte to the committed ones.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - size (bytes)
+     - kept
+   * - ``mld.lef``
+     - 34,394
+     - ``views/``
+   * - ``mld_SS.lib``, ``mld_FF.lib``
+     - 177,958 and 177,383
+     - ``views/``
+   * - ``mld_func.sdc``, ``mld_shift.sdc``
+     - 6,606 and 4,984
+     - ``views/``
+   * - ``mld.v``
+     - 8,596,686
+     - built
+   * - ``mld.spef``
+     - 103,064,088
+     - built
+   * - ``mld.gds``
+     - 105,674,876
+     - built
+
+Open
+~~~~
+
+What release 1.0 left open stands for 1.1 (below), except that the checks named in
+its changes have now been seen to fail. The spare trial was a trial of the stage, not
+a change: its database is not a release. ``make eco-fails`` takes 46 minutes and ran
+once, outside ``make signoff``. The ECO's retry after a pin without an access point has
+still not run on any database.
+
+Release 1.0
+-----------
 
 Release 1.0 of ``mld`` is commit ``d1b0558``. Run 19 cloned that commit into an empty
 folder and ran ``make signoff``, which rebuilt every stage from synthesis to the
@@ -11,7 +147,7 @@ release is named by its commit. The run's record is ``runs/r19_release.rst`` and
 figures are in ``runs/signoff.csv``.
 
 Figures
--------
+~~~~~~~
 
 .. list-table::
    :header-rows: 1
@@ -63,7 +199,7 @@ Figures that rest on the SRAMs' typical-only timing views and stated power (path
 into and out of the macros, the accumulate loop, power and IR drop) are estimates.
 
 Hand-off views
---------------
+~~~~~~~~~~~~~~
 
 ``make views`` writes the views from the final database into ``build/mld/views``. The
 small ones are committed in ``views/`` by ``make views-commit``, and every sign-off
@@ -106,7 +242,7 @@ hold, and ``make views-read`` reads the views alone in a fresh OpenSTA as the ch
 would.
 
 Closed and open
----------------
+~~~~~~~~~~~~~~~
 
 Everything that the sign-off command judges passed, ``signoff/pending`` holds no row,
 and the project's own checks passed on the same build. What the release leaves open:
@@ -130,7 +266,7 @@ On a machine with the tools that the README names::
 
    git clone <repository> mld
    cd mld
-   git checkout d1b0558
+   git checkout 62876ea      # release 1.1; d1b0558 for release 1.0
    make signoff
    signoff run signoff/mld.toml --release --out build/signoff-release -j 8
 

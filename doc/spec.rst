@@ -475,10 +475,9 @@ because the tree builder refuses a ``dont_touch`` flip-flop.
 The spare flip-flops take no clock. Their clock pins are tied to 0 like their other
 inputs, so the tree, its skew and its insertion delay are those of the block without
 spares, and the spares draw no clock power. A change that uses one connects its clock
-pin to the nearest leaf net of the tree, at most about 10 um away because the tree
-stage places every leaf buffer at the centre of its registers. That adds one sink of
-about 0.6 fF to a leaf of 20 to 30 sinks, a few picoseconds on that leaf, and is timed
-with the change. The flip-flops stay off the scan chains, because unclocked they
+pin to a leaf net of the tree nearby, since leaf nets run among the registers of every
+region (in the trial below, about 10 um from the group). That adds one sink to a leaf
+net, and the change's own timing run shows its effect on that leaf. The flip-flops stay off the scan chains, because unclocked they
 would break the shift. ``make scan-shift`` counts them outside the chains, and a
 change that uses one leaves it off the chains too.
 
@@ -488,3 +487,6 @@ tied, or the reach exceeds 30 um. ``make spare-eco`` makes a change on a copy of
 final database: it connects the spare inputs that a change file names to existing
 nets, cutting them from their ties, reroutes only the touched nets, and writes a new
 final database, netlist and GDS for a sign-off of its own with the base layers frozen.
+The trial change (``eco/spare_trial.tcl``) connects a NAND gate and a flip-flop of
+group 10 to register outputs of ``u_regs``, and the flip-flop's clock to the leaf net
+of ``u_regs.irq_level_reg``.

@@ -279,8 +279,15 @@ Records of the runs that decided something:
   limits, and the ECO that routes only what it changed
 * ``r19_release.rst``: the release sign-off from a clean clone, ``make signoff`` and
   ``--release``
-* ``signoff.csv``: run 19's figures, written by ``signoff run --record``
-* ``layout.png``: run 19's routed layout, made by ``make picture``
+* ``r19_signoff_excerpt.txt``: the sign-off command's output of run 19
+* ``r21_release.rst``: release 1.1 from a clean clone: the spares, their trial on the
+  placed database and their metal-only trial, the views' fixes, the checks seen failing,
+  ``make signoff`` and ``--release``
+* ``r21_signoff_excerpt.txt``: the sign-off command's output of run 21 and of the
+  spare trial
+* ``signoff.csv``: run 21's figures, written by ``signoff run --record``
+* ``layout.png``: run 21's routed layout with the spare groups marked, made by
+  ``make picture``
 
 Run 16 was judged by ``signoff run --only slack,electrical,clocks,routing,gatesim`` on
 its final database: slack (36 of 36 items, both modes, SS, TT and FF), electrical and

@@ -2,16 +2,16 @@ name,figure,value
 mld,bench_line_cycles,256
 mld,bench_workload_end_ns,36408.3
 mld,bench_workload_start_ns,4708.3
-mld,cell_area_um2,9600.57
+mld,cell_area_um2,9681.81
 mld,core_area_um2,28291.7
 mld,die_area_um2,30039
 mld,excepted_endpoints,316
 mld,exceptions,9
-mld,hold_slack_ns,0.007698
+mld,hold_slack_ns,0.009547
 mld,max_delays_ns,0.888889
 mld,period_ns,0.888889
-mld,power_mw,76.6825
-mld,setup_slack_ns,0.011661
+mld,power_mw,76.665
+mld,setup_slack_ns,0.011877
 mld,synth_cells,62662
 mld,timed_endpoints,47135
-mld,wire_length_um,360016
+mld,wire_length_um,359697
