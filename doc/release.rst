@@ -23,7 +23,10 @@ Changes from 1.0
   ``make spares`` reports them from the final database, and ``make spare-eco`` makes a
   metal-only change with them on a copy of it. A trial change connected a spare NAND
   gate and a spare flip-flop to existing nets and passed the ``frozen``, ``lvs`` and
-  ``routing`` checks of its own configuration (``signoff/spare_trial/mld.toml``).
+  ``routing`` checks of its own configuration (``signoff/spare_trial/mld.toml``). That
+  configuration passes as amended in ``51f34cc``, which holds the layers above the
+  change; at ``62876ea`` it held the changed layers and fails ``frozen``. Neither
+  ``make signoff`` nor ``--release`` reads it.
 - The abstract obstructs the whole outline on M1 to M9, pins inside it, so the chip
   needs no blockage along the north edge.
 - The timing models declare ``VDD`` and ``VSS`` as ``pg_pin`` on the kit's voltage of

@@ -91,8 +91,8 @@ listed M1 to M7 and V1 to V6 under ``layers``, which the ``frozen`` check holds
 unchanged, so it failed and named what the change touched: new vias and wires of the
 five nets on M1 to M5 and V1 to V4, nothing above. ``lvs`` (7 of 7) and ``routing``
 (6 of 6) passed in the same run. With the layers above the change (M6 to M9, V5 to V8)
-held, ``frozen`` passed 11 of 11 items. On run 21's final database (a copy in another checkout of
-the same scripts, at 4 threads beside the sign-off), the stage took 1,901 s and made
+held, ``frozen`` passed 11 of 11 items. On run 21's final database (a copy in a checkout of ``51f34cc``, which differs from
+``62876ea`` only in that configuration's ``layers``, at 4 threads beside the sign-off), the stage took 1,901 s and made
 the same five edits, and the trial configuration passed in one run:
 
 .. code-block:: text
