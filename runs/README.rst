@@ -253,10 +253,73 @@ clock pins.
      - 255 / 176
      - 66 / 46
      - 16,688
+   * - 19f
+     - ``make eco-fails``: run 19's routed database with metal of a pinless net planted over
+       a tie cell's output pin, whose wire was removed (4 threads)
+     - ECO, stopped as intended
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 1 (the planted short, M2)
+     - not recorded
+     - not recorded
+     - not recorded
+   * - 20
+     - the scripts of ``62876ea`` in the working build: 34 spare groups in the placement
+       stage, the folded tree script, the views' fixes; structure, equiv, rtl and
+       crossings passed on its placed database (``r21_release.rst``)
+     - ECO
+     - +11.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 253 / 174
+     - 66 / 45
+     - 16,770
+   * - 20t
+     - ``make spare-eco`` with ``eco/spare_trial.tcl`` on a copy of run 20's final
+       database (4 threads); frozen failed on the first trial configuration, lvs and
+       routing passed
+     - metal-only change
+     - +11.9
+     - 0
+     - +9.5
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 16,770
+   * - 21
+     - ``make signoff`` on a clean clone of ``62876ea`` (release 1.1), then
+       ``--release`` (``r21_release.rst``)
+     - sign-off, PASS
+     - +11.9
+     - 0
+     - +9.5
+     - 0
+     - 0
+     - 253 / 174
+     - 66 / 45
+     - 16,770
+   * - 21t
+     - ``make spare-eco`` on a copy of run 21's final database, then the trial
+       configuration of ``51f34cc`` (``--only frozen,lvs,routing``)
+     - metal-only change, PASS
+     - +11.9
+     - 0
+     - +9.5
+     - not recorded
+     - 0
+     - not recorded
+     - not recorded
+     - 16,770
 
-Runs 12 to 19 report clock figures from the flow's own logs (the mean of early and late
-arrival on OpenROAD's extraction); the figures of runs 17 and 19 on the sign-off SPEF
-are in their records.
+Runs 12 to 21 report clock figures from the flow's own logs (the mean of early and late
+arrival on OpenROAD's extraction); the figures of runs 17, 19 and 21 on the sign-off
+SPEF are in their records. The timing of the trial runs is the spare ECO stage's own,
+on its extraction.
 
 Records of the runs that decided something:
 

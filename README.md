@@ -94,7 +94,7 @@ macros, the accumulate loop among them) and on their stated power are estimates.
 
 ## Open
 
-Nothing that the sign-off command judges is open, and `signoff/pending` holds no row.
+Nothing that the sign-off command judges is open, so there is no `signoff/pending` list.
 What was not done or rests on estimates:
 
 - The SRAM macros have typical-only timing views and stated power (`[power]`
