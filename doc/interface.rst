@@ -206,8 +206,9 @@ Every register is 32 bits wide at a word address. Unused bits read 0.
    * - 0x000
      - ``ID``
      - read
-     - 0x4D4C4401
-     - block identifier
+     - 0x4D4C4402
+     - block identifier; release 1.1 read 0x4D4C4401, and 0x4D4C4402 marks the
+       revision that has ``STATUS.SATURATED``
    * - 0x004
      - ``CTRL``
      - write
@@ -217,12 +218,13 @@ Every register is 32 bits wide at a word address. Unused bits read 0.
      - ``STATUS``
      - read, write 1 to clear
      - 0
-     - [0] ``BUSY`` (read only), [1] ``DONE``, [2] ``REFUSED``, [3] ``FRAME_ERR``
+     - [0] ``BUSY`` (read only), [1] ``DONE``, [2] ``REFUSED``, [3] ``FRAME_ERR``,
+       [4] ``SATURATED``
    * - 0x00C
      - ``IRQ_ENABLE``
      - read, write
      - 0
-     - [3:1] enable of ``DONE``, ``REFUSED``, ``FRAME_ERR``
+     - [4:1] enable of ``DONE``, ``REFUSED``, ``FRAME_ERR``, ``SATURATED``
    * - 0x010
      - ``RANGE_LINES``
      - read, write
@@ -296,9 +298,29 @@ write completes.
 
 ``BUSY`` clears, and ``DONE`` is set, once ``RANGE_LINES`` range lines have been
 accepted and completed in the store and ``GROUND_LINES`` ground lines have been taken
-at the output, whichever comes last. ``irq`` is high while any status bit in [3:1] and
+at the output, whichever comes last. ``irq`` is high while any status bit in [4:1] and
 its enable are both 1, seen through a two-register synchronizer and a register in the
 ``pclk`` domain.
+
+Saturation status
+-----------------
+
+``SATURATED`` (``STATUS[4]``) is set when, in any lane, a tap of the running swath
+saturates at the resampler's input (the shifted, rounded look sum is above 2^24 - 1 and
+is taken as 2^24 - 1), or the output clamp takes a pixel: the filter's exact sum is
+negative (the pixel is 0), or its rounded value is above 65535 (the pixel is 65535). A
+sum of exactly -1 sets it; a rounded value of exactly 65535 does not, and one that rounds
+up to 65536 does. A tap that reads as zero, outside the swath's range lines, cannot
+saturate.
+
+The bit stays set until software writes 1 to it or a core reset; a write of 1 in the
+cycle in which it is set leaves it set, as for the other status bits. A swath that is
+refused sets nothing. ``SATURATED`` for a swath is visible in ``STATUS`` no later than
+``DONE`` of that swath. ``IRQ_ENABLE[4]`` enables it onto ``irq``.
+
+Software that finds ``SATURATED`` set after a swath knows that pixels were lost to
+saturation: ``SHIFT`` too small for the look sums, coefficients scaled above a gain of
+1.0, or targets brighter than the format holds. The bit says that it happened, not where.
 
 Requests that meet
 ------------------
@@ -316,8 +338,10 @@ Requests that meet
      - refused with ``pslverr``; the register keeps its value
    * - ``CTRL.START`` while a swath runs
      - refused with ``pslverr``
-   * - ``STATUS`` write 1 to clear in the cycle a bit is set
+   * - ``STATUS`` write 1 to clear in the cycle a bit is set (``SATURATED`` included)
      - the bit stays set
+   * - saturation in both lanes, or at the input and the output, in one cycle
+     - ``SATURATED`` is set once; nothing else changes
    * - APB access meeting a core reset
      - as in register access above, decided by the cycle in which the responder samples the request
    * - APB reset during an access

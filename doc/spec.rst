@@ -490,3 +490,63 @@ final database, netlist and GDS for a sign-off of its own with the base layers f
 The trial change (``eco/spare_trial.tcl``) connects a NAND gate and a flip-flop of
 group 10 to register outputs of ``u_regs``, and the flip-flop's clock to the leaf net
 of ``u_regs.irq_level_reg``.
+
+Saturation status (release 1.2)
+-------------------------------
+
+Release 1.2 adds ``STATUS.SATURATED``, ``IRQ_ENABLE[4]`` and the identifier 0x4D4C4402
+(``doc/interface.rst``, Saturation status). It is made from spare cells and metal on
+release 1.1's layout; the RTL change is ``eco/rtl.patch``, applied to a copy of
+``rtl/``, and ``rtl/`` stays as release 1.1 signed it off.
+
+Events. Each lane gives two conditions, unqualified: ``input_saturated``, the lane's
+input saturation of the tap word in the issue cycle (``overflow``, the shifted and
+rounded look sum above 2^24 - 1), and ``output_clamped``, its output clamp on the
+running total (the sum's sign bit ``total[42]``, or a rounded quotient above 65535).
+The resampler qualifies them: ``saturation`` is ``issue_valid`` and any lane's
+``input_saturated``, or ``total_valid`` and any lane's ``output_clamped``.
+``issue_valid`` is high in the cycle in which a tap enters the lanes; ``total_valid``
+is high in the cycle in which the finished pixel is taken into the output beat. Both
+are 0 while the resampler's clock is gated off and in core reset. An input saturation
+makes the tap's value 2^24 - 1 but need not clamp the pixel, so both kinds are taken
+(the case of a bright point target with ``SHIFT`` at 4 and a 0.6 tap weight gives an
+output of 39,320 with no output clamp).
+
+Registers. Both new registers are in the register block and run on the free clock
+``clk``, not behind a clock gate: a saturation can come in any cycle of a swath and a
+clear in any cycle at all, and a gated clock that is off in either cycle would lose it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - clock
+     - reset
+     - next state
+   * - ``status_saturated`` (``STATUS[4]``)
+     - ``clk``
+     - ``rst_n``, to 0
+     - 1 if ``saturation``; else 0 if a granted ``STATUS`` write has bit 4 set; else
+       held
+   * - ``irq_enable_saturated`` (``IRQ_ENABLE[4]``)
+     - ``clk``
+     - ``rst_n``, to 0
+     - bit 4 of a granted ``IRQ_ENABLE`` write; else held. The other enables stay
+       behind the configuration clock gate.
+
+``SATURATED`` is set at the end of the cycle in which the saturating tap is issued or the
+clamped pixel taken, and reads 1 from the next cycle. The last pixel of a swath is taken
+many cycles before ``DONE``, which waits for the output to drain, so the bit is in
+``STATUS`` before ``DONE`` is. ``irq_level`` takes ``STATUS[4:1]`` and its four enables.
+A core reset clears both registers; an abandoned swath sets nothing after it, since
+``issue_valid`` and ``total_valid`` are reset with the resampler. ``presetn`` does not
+touch them.
+
+Gates. ``eco/saturated.tcl`` holds the gate-level change that ``make eco-final``
+applies to release 1.1's final database: 22 spare cells of groups 10, 13, 15 and 20 (two
+flip-flops and 20 gates), 22 new nets, and the data inputs of four base registers
+(``irq_level`` and bits 0, 1 and 4 of the read data register) moved to new nets. The
+two flip-flops go into the scan chains by metal, each ahead of a host flip-flop on the
+free clock's leaf beside group 10, whose clock, scan enable and scan input it takes.
+The changed nets are routed on M5 and below; M6 to M9 and V5 to V8 keep release 1.1's
+masks.
