@@ -96,20 +96,27 @@ include flow/checks.mk
 include flow/views.mk
 include flow/signoff.mk
 include flow/bench.mk
+include flow/eco.mk
 
-# continuous integration, in two independent halves side by side: the bench on the rtl
-# with its bound invariants, and the flow through placement with its own checks and the
-# sign-off tool's early constraint checks on the placed database
+# continuous integration, in three independent parts side by side: the bench on the base
+# rtl with its bound invariants, the flow through placement with its own checks and the
+# sign-off tool's early constraint checks on the placed database, and the bench, coverage,
+# mutants and bound invariants on the changed rtl of release 1.2, which need no layout
 SIGNOFF = signoff run signoff/mld.toml
-.PHONY: ci ci-function ci-layout
+.PHONY: ci ci-function ci-layout ci-eco
 ci:
-	$(MAKE) -j 2 ci-function ci-layout
+	$(MAKE) -j 3 ci-function ci-layout ci-eco
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
 	$(MAKE) -j 1 invariants invariants-fails
 
 ci-layout:
-	$(MAKE) -j 1 place report check check-fails
+	$(MAKE) -j 1 place report check check-fails base-check-fails
 	$(MAKE) -j 1 spares spares-fails SPARE_DB=$(BUILD_DIR)/place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/place.odb --out build/signoff-early -j 4
+
+ci-eco:
+	$(MAKE) -j 1 eco-src
+	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-eco-ci -j 4
+	$(MAKE) -j 1 eco-invariants
