@@ -11,7 +11,8 @@ $(CHECKS_DIR):
 # scan shift through every chain, on the placed netlist unless SCAN_NETLIST names another
 SCAN_DB ?= $(BUILD_DIR)/place.odb
 SCAN_NETLIST ?= $(CHECKS_DIR)/scan.v
-SCAN_SHIFT = python3 scripts/scan_shift.py --liberty $(LIB_FILES) --lef $(LEF_FILES) --macro $(MACROS)
+SCAN_SPREAD ?= 1
+SCAN_SHIFT = python3 scripts/scan_shift.py --spread $(SCAN_SPREAD) --liberty $(LIB_FILES) --lef $(LEF_FILES) --macro $(MACROS)
 
 $(CHECKS_DIR)/scan.v: $(SCAN_DB) | $(CHECKS_DIR)
 	echo 'read_db $(SCAN_DB); write_verilog $@' | $(CHECK_OPENROAD) > $(CHECKS_DIR)/scan_netlist.log 2>&1 \

@@ -135,3 +135,30 @@ eco-nets-fails: scripts/eco_nets.py $(ECO_CHANGE) | $(LOG_DIR)
 	  --cache $(LOG_DIR)/eco_nets.pkl > $(LOG_DIR)/eco_nets_wrong.log 2>&1
 	grep -q 'eco_nets: FAIL high0 = _044940_ does not carry high0' $(LOG_DIR)/eco_nets_wrong.log
 	echo "eco_nets_fails: PASS a change file that names a wrong net fails ($(LOG_DIR)/eco_nets_wrong.log)"
+
+# the sign-off DRC's windows against the wire boxes of the nets that the change routed
+.PHONY: eco-drc-windows
+ECO_DRC_DIR ?= $(SIGNOFF_DIR)-eco/drc
+eco-drc-windows: scripts/drc_windows.py
+	$(PYTHON_EXE) scripts/drc_windows.py --drc $(ECO_DRC_DIR) --log $(ECO_DIR)/logs/spare_eco.log \
+	  --def $(ECO_DIR)/final.def
+
+# base paths through the tapped nets, on the base and on the changed layout, at SS for
+# setup and FF for hold in the functional mode: a base path whose slack moves because a
+# spare input loads its net shows here with the amount
+ECO_TAPS = $$(sed -n 's/^spare_eco: before \([^ ]*\) .*/\1/p' $(ECO_DIR)/logs/spare_eco.log)
+.PHONY: eco-taps
+eco-taps: scripts/eco_paths.tcl
+	for corner in SS FF; do \
+	  for side in base eco; do \
+	    if [ $$side = base ]; then db=$(BUILD_DIR)/final.odb; spef=$(BUILD_DIR)/final.spef; \
+	    else db=$(ECO_DIR)/final.odb; spef=$(ECO_DIR)/final.spef; fi; \
+	    ECO_PATHS_DB=$$db ECO_PATHS_CORNER=$$corner ECO_PATHS_MODE=func ECO_PATHS_SDC=$(FUNC_SDC) \
+	    ECO_PATHS_CHANGE=$(ECO_CHANGE) ECO_PATHS_SPEF=$$spef ECO_PATHS_TAPS="$(ECO_TAPS)" \
+	    ECO_PATHS_LIBS="$(LIB_FILES) $(MACRO_LIB_FILES)" \
+	      openroad -no_init -exit -threads 2 scripts/eco_paths.tcl > $(ECO_DIR)/eco-taps-$$side-$$corner.log 2>&1 & \
+	  done; \
+	done; \
+	wait
+	python3 scripts/eco_taps.py --base $(ECO_DIR)/eco-taps-base-SS.log $(ECO_DIR)/eco-taps-base-FF.log \
+	  --changed $(ECO_DIR)/eco-taps-eco-SS.log $(ECO_DIR)/eco-taps-eco-FF.log

@@ -9,7 +9,7 @@
 SIGNOFF_CHECKS = $(SIGNOFF_DIR)-checks
 SIGNOFF_STEPS = $(SIGNOFF_DIR)-steps
 SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(foreach step,invariants scan_shift reset_x clock_report loop_slack spares views_check views_read,$(SIGNOFF_STEPS)/$(step).log)
-SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)|^views_read: (PASS|FAIL)
+SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)|^views_read: (PASS|FAIL)|^drc_windows: [0-9]+ windows read
 
 # a step's output goes to the screen and its log, and the log ends with its exit status,
 # so that one failing step does not stop the others. The folder is made on the same line
@@ -61,7 +61,7 @@ ECO_SIGNOFF_DIR ?= $(SIGNOFF_DIR)-eco
 ECO_SCAN_SPREAD = 2
 ECO_SIGNOFF_CHECKS = $(ECO_SIGNOFF_DIR)-checks
 ECO_SIGNOFF_STEPS = $(ECO_SIGNOFF_DIR)-steps
-ECO_SIGNOFF_LOGS = $(ECO_DIR)/logs/signoff.log $(foreach step,base_check eco_nets invariants scan_shift reset_x clock_report loop_slack spares eco_paths views_check views_read,$(ECO_SIGNOFF_STEPS)/$(step).log)
+ECO_SIGNOFF_LOGS = $(ECO_DIR)/logs/signoff.log $(foreach step,base_check eco_nets invariants scan_shift reset_x clock_report loop_slack spares eco_paths drc_windows eco_taps views_check views_read,$(ECO_SIGNOFF_STEPS)/$(step).log)
 
 signoff: synth floorplan pdn place cts grt route eco final $(BUILD_DIR)/pdn.def
 	$(call logged,$(MAKE) base-check,$(ECO_SIGNOFF_STEPS)/base_check.log)
@@ -82,6 +82,8 @@ signoff: synth floorplan pdn place cts grt route eco final $(BUILD_DIR)/pdn.def
 	  LOOP_SPEF=$(ECO_SIGNOFF_DIR)/parasitics/SS.spef LOOP_CLOCK_TREE=1,$(ECO_SIGNOFF_STEPS)/loop_slack.log)
 	$(call logged,$(MAKE) spares CHECKS_DIR=$(ECO_SIGNOFF_CHECKS) SPARE_DB=$(ECO_DIR)/final.odb,$(ECO_SIGNOFF_STEPS)/spares.log)
 	$(call logged,$(MAKE) -j 4 eco-paths ECO_PATHS_SPEF_DIR=$(ECO_SIGNOFF_DIR)/parasitics,$(ECO_SIGNOFF_STEPS)/eco_paths.log)
+	$(call logged,$(MAKE) eco-drc-windows ECO_DRC_DIR=$(ECO_SIGNOFF_DIR)/drc,$(ECO_SIGNOFF_STEPS)/drc_windows.log)
+	$(call logged,$(MAKE) eco-taps,$(ECO_SIGNOFF_STEPS)/eco_taps.log)
 	$(call logged,$(MAKE) views-check VIEW_DIR=$(ECO_DIR)/views LOG_DIR=$(ECO_DIR)/logs,$(ECO_SIGNOFF_STEPS)/views_check.log)
 	$(call logged,$(MAKE) views-read CHECKS_DIR=$(ECO_SIGNOFF_CHECKS) VIEW_DIR=$(ECO_DIR)/views \
 	  SIGNOFF_DIR=$(ECO_SIGNOFF_DIR),$(ECO_SIGNOFF_STEPS)/views_read.log)

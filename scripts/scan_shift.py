@@ -114,6 +114,9 @@ def flop_inverts(cell):
     return output, not result
 
 
+SPREAD = 1
+
+
 def trace_chains(cells, ports, instances, drivers, loads):
     scan_masters = {}
     passing = {}
@@ -125,8 +128,11 @@ def trace_chains(cells, ports, instances, drivers, loads):
             outputs = cell_models.signal_pins(cell, 'output')
             passing[name] = (inputs[0], outputs[0], cell_models.kind_of(cell) == 'inverter')
     gates = {name for name, cell in cells.items() if cell['gate']}
-    # spare flops stay off the chains, with their clock and inputs tied
-    spare_flops = {name for name, (master, _) in instances.items() if master in scan_masters and name.startswith('spare_')}
+    # free spare flops stay off the chains, with their clock and inputs tied to their
+    # group's tie; a spare flop that a change uses takes a clock and is a scan flop
+    spare_flops = {name for name, (master, pins) in instances.items()
+                   if master in scan_masters and name.startswith('spare_')
+                   and re.fullmatch(r'spare_g\d+_(lo|hi)', pins.get('CLK', ''))}
     scan_flops = {name for name, (master, _) in instances.items() if master in scan_masters} - spare_flops
     if not scan_flops:
         fail('no scan flops in the netlist')
@@ -266,7 +272,7 @@ def trace_chains(cells, ports, instances, drivers, loads):
         lengths = [len(chain['members']) for chain in chains if chain['domain'] == domain]
         if len(lengths) != count:
             problems.append(f'{len(lengths)} chains in the {domain} domain, expected {count}')
-        elif max(lengths) - min(lengths) > 1:
+        elif max(lengths) - min(lengths) > SPREAD:
             problems.append(f'{domain} chains unbalanced, {min(lengths)} to {max(lengths)} flops')
     for chain in chains:
         if chain['domain'] not in DOMAINS:
@@ -283,7 +289,11 @@ def main():
     parser.add_argument('--macro', nargs='*', default=[])
     parser.add_argument('--bench', default='tests/scan/scan_shift_tb.sv')
     parser.add_argument('--work', required=True)
+    parser.add_argument('--spread', type=int, default=1,
+                        help='largest difference in length between the chains of a domain')
     arguments = parser.parse_args()
+    global SPREAD
+    SPREAD = arguments.spread
 
     for tool in ('iverilog', 'vvp'):
         if shutil.which(tool) is None:

@@ -9,6 +9,7 @@ parser.add_argument("--layers", required=True)
 parser.add_argument("--width", type=int, default=800)
 parser.add_argument("--output", required=True)
 parser.add_argument("--def", dest="def_file", help="marks the spare groups found in this DEF")
+parser.add_argument("--change", help="marks in red the spare cells that this change file uses")
 arguments = parser.parse_args()
 
 view = pya.LayoutView()
@@ -37,8 +38,10 @@ if arguments.def_file:
         text = stream.read()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
     groups = {}
-    for name, x, y in re.findall(r"- (spare_g\d+)_\S+ \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", text):
+    cells = {}
+    for cell, name, x, y in re.findall(r"- ((spare_g\d+)_\S+) \S+ \+ \w+ \( (-?\d+) (-?\d+) \)", text):
         groups.setdefault(name, []).append((int(x) / units, int(y) / units))
+        cells[cell] = (int(x) / units, int(y) / units)
     if not groups:
         raise SystemExit(f"no spare cells in {arguments.def_file}")
     layout = view.cellview(0).layout()
@@ -54,6 +57,25 @@ if arguments.def_file:
     mark.dither_pattern = 0
     view.insert_layer(view.end_layers(), mark)
     print(f"picture: {len(groups)} spare groups marked")
+
+    # the spare cells that a change uses, each as a red square of 2.5 um at its own place
+    if arguments.change:
+        with open(arguments.change) as stream:
+            used = sorted(set(re.findall(r"\b(spare_g\d+_[a-z0-9]+_\d+)\b", stream.read())))
+        missing = [cell for cell in used if cell not in cells]
+        if not used or missing:
+            raise SystemExit(f"spare cells of {arguments.change} not in {arguments.def_file}: {missing or 'none named'}")
+        red = layout.layer(254, 0)
+        for cell in used:
+            x, y = cells[cell]
+            layout.top_cell().shapes(red).insert(pya.DBox(x - 1.25, y - 1.25, x + 1.25, y + 1.25))
+        node = pya.LayerPropertiesNode()
+        node.source = "254/0@1"
+        node.fill_color = 0xff0000
+        node.frame_color = 0xff0000
+        node.dither_pattern = 0
+        view.insert_layer(view.end_layers(), node)
+        print(f"picture: {len(used)} spare cells of {arguments.change} marked in red")
 
 box = view.cellview(0).layout().top_cell().dbbox()
 view.zoom_box(box)
