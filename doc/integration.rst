@@ -7,6 +7,20 @@ side and feeding the output formatter across a channel on its east side. Ports,
 registers and their behaviour are specified in ``doc/interface.rst``. The figures
 below are those of run 21, the sign-off of release 1.1 (``runs/r21_release.rst``).
 
+Release 1.2 register change
+---------------------------
+
+Release 1.2 changes the register interface only; ports, pins, outline, clocks and
+timing budgets are those of release 1.1, and its hand-off views are in ``views/eco/``.
+
+- ``ID`` reads 0x4D4C4402 (1.1: 0x4D4C4401). Software that needs ``SATURATED`` checks it.
+- ``STATUS[4]`` is ``SATURATED``, read and write 1 to clear: a tap of a swath saturated
+  at the resampler's input, or the output clamp took a pixel (``doc/interface.rst``,
+  Saturation status). On 1.1 the bit reads 0 and a write to it does nothing.
+- ``IRQ_ENABLE[4]`` enables ``SATURATED`` onto ``irq``; on 1.1 it reads 0.
+- Drivers that write all ones to ``STATUS`` to clear it, or to ``IRQ_ENABLE``, now clear
+  and enable ``SATURATED`` too.
+
 Placement
 ---------
 
