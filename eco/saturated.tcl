@@ -115,7 +115,9 @@ spare_connect spare_g10_sdfhx1_2 D eco_enable_d
 # beside group 10, whose clock, scan enable and scan input it takes: SATURATED into chain
 # 6, its enable into chain 5. Chain 0, the shortest, lies in the west quarter of the core,
 # away from every group near the register block.
-spare_scan spare_g10_sdfhx1_1 {u_regs.check_sum\[0\]_reg} eco_saturated_n
+# The scan enable net of the chain 6 host drives 32 pins, the fanout limit, so SATURATED
+# takes the scan enable net of its neighbour in chain 5, which drives 26.
+spare_scan spare_g10_sdfhx1_1 {u_regs.check_sum\[0\]_reg} eco_saturated_n [net_of {u_regs.read_value_q\[14\]_reg} SE]
 spare_scan spare_g10_sdfhx1_2 {u_regs.read_value_q\[14\]_reg} eco_enable_n
 
 # interrupt level (group 20): irq_level' = old | rst_n & saturated & enable

@@ -272,10 +272,13 @@ proc base_rewire {inst_name pin net_name} {
 
 # a spare flip-flop into a scan chain ahead of a host flip-flop: the spare takes the
 # host's clock, scan enable and scan input, and the host's scan input takes the spare's
-# output. The spare flip-flop then shares the host's clock leaf.
-proc spare_scan {inst_name host_name out_net} {
+# output. The spare flip-flop then shares the host's clock leaf. A scan enable net may be
+# named instead of the host's, where the host's drives the fanout limit already.
+proc spare_scan {inst_name host_name out_net {enable ""}} {
   set clock [net_of $host_name CLK]
-  set enable [net_of $host_name SE]
+  if {$enable eq ""} {
+    set enable [net_of $host_name SE]
+  }
   set scan_in [net_of $host_name SI]
   spare_connect $inst_name CLK $clock
   spare_connect $inst_name SE $enable
