@@ -1,6 +1,136 @@
 mld releases
 ============
 
+Release 1.2 (not yet released)
+------------------------------
+
+Release 1.2 adds ``STATUS.SATURATED``, ``IRQ_ENABLE[4]`` and the identifier 0x4D4C4402
+by a metal-only change on release 1.1's layout. It has not been released: its release
+run (a clean clone of the release commit, ``make signoff`` once, then ``signoff run
+signoff/eco/mld.toml --release``) has not been made. This section gives the change and
+run 25, which signed it off at ``762ca83`` on the working build, whose base has release
+1.1's MD5 sum (``runs/r23_r25_signoff.rst``).
+
+The change
+~~~~~~~~~~
+
+- ``SATURATED`` (``STATUS[4]``, write 1 to clear) is set when a tap of the running swath
+  saturates at the resampler's input or the output clamp takes a pixel, in either lane;
+  ``IRQ_ENABLE[4]`` puts it on ``irq``; ``ID`` reads 0x4D4C4402 (``doc/interface.rst``,
+  Saturation status; ``doc/spec.rst``, Saturation status).
+- RTL and bench: ``eco/rtl.patch`` and ``eco/bench.patch``, applied by ``make eco-src``
+  to a copy of ``rtl/`` and ``tb/``, which stay as release 1.1 has them.
+- Layout: ``eco/saturated.tcl`` through ``make eco-final`` on release 1.1's final
+  database, after ``make base-check`` finds its MD5 sum. No cell is added, removed,
+  moved or resized; the change connects spare cells, and moves the data inputs of
+  ``irq_level`` and of read data bits 0, 1 and 4 to new nets.
+- Sign-off configuration: ``signoff/eco/mld.toml``, with the locked limits, the changed
+  RTL, its synthesized netlist for ``equiv``, ``[frozen]`` against the base's final
+  database (base layers, pins and outline kept; M6 to M9 and V5 to V8 held) and faults
+  on the changed sources and layout. ``signoff/mld.toml`` still signs off release 1.1
+  (``make signoff-base``).
+
+Spares used and left
+~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - place (um)
+     - cells used
+     - serve
+   * - 10
+     - 189.4, 69.3
+     - 2 ``SDFHx1``, 2 ``AO22x1``, ``AOI22x1``, ``OAI22x1``, ``OA22x2``, 2 ``NAND2x1``,
+       2 ``NOR2x1``, ``INVx2``, ``XNOR2x2``
+     - ``SATURATED`` and its enable, the input saturation term, the clear, the core
+       reset, the identifier's address, the read-back term of bit 4
+   * - 13
+     - 163.8, 46.7
+     - ``OA22x2``, ``AO22x1``
+     - read data bit 4
+   * - 15
+     - 214.1, 47.8
+     - 2 ``AO22x1``, ``NOR2x1``
+     - the output clamp of both lanes, qualified by ``total_valid``
+   * - 20
+     - 161.4, 90.6
+     - 2 ``AO22x1``, ``OA22x2``, ``NOR2x1``
+     - ``irq_level``, read data bits 0 and 1
+
+22 cells of 646: two flip-flops and 20 gates, and the ties of the four groups. Left: 490
+free gates and 66 free flip-flops in 34 groups, reach 25.9 um; group 10 keeps its two
+buffers, an inverter and its XOR.
+
+Masks
+~~~~~
+
+The change's nets are routed on M1 to M5 with vias V1 to V4, so those masks change.
+M6 to M9, V5 to V8 and every base layer (wells, diffusion, poly, the cells' own layers,
+fill) are release 1.1's, as ``frozen`` holds.
+
+Figures of run 25
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - run 25 (1.2 change)
+     - run 21 (1.1)
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty
+     - 1.125 GHz
+     - met, worst setup +10.4 ps; the new paths +22.9 ps
+     - +11.9 ps
+   * - hold at FF, SS and TT, 10 ps uncertainty
+     - not negative
+     - +9.3 ps worst over both modes; the new paths +39.1 ps
+     - +9.5 ps
+   * - sustained line rate
+     - at most 272 cycles a line
+     - 256
+     - 256
+   * - insertion delay of ``clk``
+     - at most 350 ps
+     - 271.6 ps at SS, 185.8 ps at FF
+     - 271.6 and 185.8 ps
+   * - skew of ``clk``, macros included
+     - at most 80 ps
+     - 71.2 ps at SS, 48.7 ps at FF
+     - 71.2 and 48.7 ps
+   * - stream port registers from the mean arrival
+     - 30 ps
+     - -27.0 to +12.1 ps at SS
+     - -27.0 to +12.0 ps
+   * - accumulate loop setup at SS
+     - not negative
+     - +14.3 ps (estimate)
+     - +14.3 ps
+   * - SLVT share
+     - at most 35%
+     - 3.7%
+     - 3.7%
+   * - static IR drop
+     - at most 3% a rail
+     - 1.92% (estimate)
+     - 1.92% and 1.72%
+   * - spare cell reach
+     - at most 30 um
+     - 25.9 um, 34 groups
+     - 25.9 um
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - drc and lvs pass; 22 of the 58 changed nets lie outside the DRC's windows
+     - pass
+
+The worst path of the block, ``mac_tap[2]`` to ``issue_sum[1][21]``, moved from +11.9 to
++10.4 ps; none of its nets was touched, and the change's new nets pass through its area.
+Base paths through the tapped nets moved by up to -79.3 ps (``granted_read``, to 253.3
+ps). The block draws 76.7 mW on the workload at TT (estimate). Figures that rest on the
+SRAMs' typical-only views are estimates.
+
 Release 1.1
 -----------
 

@@ -547,6 +547,16 @@ applies to release 1.1's final database: 22 spare cells of groups 10, 13, 15 and
 flip-flops and 20 gates), 22 new nets, and the data inputs of four base registers
 (``irq_level`` and bits 0, 1 and 4 of the read data register) moved to new nets. The
 two flip-flops go into the scan chains by metal, each ahead of a host flip-flop on the
-free clock's leaf beside group 10, whose clock, scan enable and scan input it takes.
-The changed nets are routed on M5 and below; M6 to M9 and V5 to V8 keep release 1.1's
-masks.
+free clock's leaf beside group 10, whose clock and scan input it takes: ``SATURATED``
+ahead of ``check_sum[0]`` in chain 6, its enable ahead of ``read_value_q[14]`` in chain
+5. Both take the scan enable net of the chain 5 host, since the chain 6 host's drives 32
+pins, the fanout limit. The changed nets are routed on M5 and below; M6 to M9 and V5 to
+V8 keep release 1.1's masks.
+
+Chains. The ``clk`` chains become 1,279 (chain 0), 1,280 (chains 1 to 4) and 1,281
+(chains 5 and 6) flip-flops long; the ``pclk`` chain stays at 86. Chain 0 lies in the
+west quarter of the core, away from every spare group near the register block, so the
+change cannot keep the chains within one flip-flop of each other; the longest chain,
+which sets the shift time, has 1,281 flip-flops, the least that seven chains of 8,961
+allow. ``make scan-shift`` holds the changed design to a spread of two
+(``SCAN_SPREAD``), and release 1.1 to one.

@@ -57,7 +57,7 @@ ECO_SIGNOFF_DIR ?= $(SIGNOFF_DIR)-eco
 # the change adds one flip-flop to each of chains 5 and 6, beside the register block;
 # chain 0, one shorter than the rest, lies in the west quarter of the core, away from
 # every spare group there, so the clk chains end at 1279 to 1281 flops (doc/spec.rst,
-# Saturation status). The longest, 1281, is the least that seven chains of 8963 allow.
+# Saturation status). The longest, 1281, is the least that seven chains of 8961 allow.
 ECO_SCAN_SPREAD = 2
 ECO_SIGNOFF_CHECKS = $(ECO_SIGNOFF_DIR)-checks
 ECO_SIGNOFF_STEPS = $(ECO_SIGNOFF_DIR)-steps

@@ -315,11 +315,83 @@ clock pins.
      - not recorded
      - not recorded
      - 16,770
+   * - 22b
+     - release 1.2 change at 4 threads on the working build's base, first tapped nets
+       (``r22_saturated_eco.rst``); ``--only equiv,rtl,structure,crossings,frozen``
+     - metal-only change, equiv FAIL (lane 0's overflow net was a part of it)
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - 0
+     - not judged
+     - not judged
+     - 16,770
+   * - 22d
+     - ``make eco-final`` at ``7e0cea8``, lane 0's overflow net corrected
+     - metal-only change, routed
+     - +10.1 (flow)
+     - 0
+     - +9.4 (flow)
+     - not recorded
+     - 0
+     - not judged
+     - not judged
+     - 16,770
+   * - 22e
+     - ``make spare-eco`` at the change of ``762ca83`` (scan enable of ``SATURATED``)
+     - metal-only change, routed
+     - +10.1 (flow)
+     - 0
+     - +9.4 (flow)
+     - not recorded
+     - 0
+     - not judged
+     - not judged
+     - 16,770
+   * - 23
+     - ``make signoff`` on the working build at ``bac5ca5`` with 22d
+       (``r23_r25_signoff.rst``)
+     - sign-off, FAIL (electrical: a scan enable net of 33 pins)
+     - +10.1
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 272 / 186
+     - 71 / 49
+     - 16,770
+   * - 24
+     - clean clone of ``bac5ca5``, ``make signoff``, stopped after the base check
+     - base rebuilt, MD5 equal to release 1.1's
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - not judged
+     - not judged
+     - not judged
+     - not judged
+   * - 25
+     - ``make signoff`` on the working build at ``762ca83`` with 22e
+       (``r23_r25_signoff.rst``)
+     - sign-off, PASS
+     - +10.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 272 / 186
+     - 71 / 49
+     - 16,770
 
 Runs 12 to 21 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); the figures of runs 17, 19 and 21 on the sign-off
 SPEF are in their records. The timing of the trial runs is the spare ECO stage's own,
-on its extraction.
+on its extraction. Runs 23 and 25 report the clock figures of ``make clock-report`` on
+the sign-off's SPEF (late arrival with the 5% derate), as the release records do; the
+flow's own logs were not read for them. Run 24's base stages wrote no figure that was
+read; its record gives the base check.
 
 Records of the runs that decided something:
 
@@ -348,9 +420,18 @@ Records of the runs that decided something:
   ``make signoff`` and ``--release``
 * ``r21_signoff_excerpt.txt``: the sign-off command's output of run 21 and of the
   spare trial
-* ``signoff.csv``: run 21's figures, written by ``signoff run --record``
+* ``signoff.csv``: run 25's figures (release 1.2 on the working build), written by
+  ``signoff run signoff/eco/mld.toml --record``; run 21's are in its record and in the
+  history of this file
 * ``layout.png``: run 21's routed layout with the spare groups marked, made by
   ``make picture``
+* ``r22_saturated_eco.rst``: the release 1.2 change's stage runs, the wrong overflow
+  net that ``equiv`` found, the fanout that run 23 found, and the bench change's faults
+* ``r23_r25_signoff.rst``, ``r25_signoff_excerpt.txt``: the sign-off runs of the change,
+  the base rebuilt from a clean clone, the new paths, the tapped nets and the DRC
+  windows
+* ``layout_1.2.png``: run 25's changed layout, spare groups in black and the 22 spare
+  cells of the change in red, made by ``make eco-picture``
 
 Run 16 was judged by ``signoff run --only slack,electrical,clocks,routing,gatesim`` on
 its final database: slack (36 of 36 items, both modes, SS, TT and FF), electrical and

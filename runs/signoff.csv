@@ -7,11 +7,11 @@ mld,core_area_um2,28291.7
 mld,die_area_um2,30039
 mld,excepted_endpoints,316
 mld,exceptions,9
-mld,hold_slack_ns,0.009547
+mld,hold_slack_ns,0.009327
 mld,max_delays_ns,0.888889
 mld,period_ns,0.888889
-mld,power_mw,76.665
-mld,setup_slack_ns,0.011877
-mld,synth_cells,62662
-mld,timed_endpoints,47135
-mld,wire_length_um,359697
+mld,power_mw,76.6723
+mld,setup_slack_ns,0.010389
+mld,synth_cells,62487
+mld,timed_endpoints,47145
+mld,wire_length_um,360791

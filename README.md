@@ -8,52 +8,63 @@ slant range to ground range with an 8-tap, 64-phase polyphase filter. It is one 
 ASAP7 block at 1.125 GHz with an APB register interface on its own 100 MHz clock.
 The chip carries two instances, one per polarization.
 
-![routed layout](runs/layout.png)
+![changed layout](runs/layout_1.2.png)
 
-Routed layout of run 21 (`make picture`): routing layers M2 (pale blue) to M7 (teal),
-with the grid's M6 and M7 straps across the block and M8, M9 and the cells' own layers
-hidden. Each black square marks one of the 34 spare cell groups. The SRAM macros have
-no layout in the kit: the line buffers stand at the northwest corner, the reorder
-buffer and the four corner-turn banks along the north edge (the dense M6 field between
-the banks is their read data), and the coefficient macro at the northeast corner.
+Routed layout of release 1.2's change, run 25 (`make eco-picture`): routing layers M2
+(pale blue) to M7 (teal), with the grid's M6 and M7 straps across the block and M8, M9
+and the cells' own layers hidden. Each black square marks one of the 34 spare cell
+groups; the red squares are the 22 spare cells that the change uses, in groups 10 (beside
+the register block), 13, 15 (beside the resampler lanes' totals) and 20. The SRAM macros
+have no layout in the kit: the line buffers stand at the northwest corner, the reorder
+buffer and the four corner-turn banks along the north edge, and the coefficient macro at
+the northeast corner. Release 1.1's picture is `runs/layout.png`.
 
 ## Status
 
-Release 1.1 is commit `62876ea`, and it is **signed off** (`doc/release.rst`). In run 21,
-`make signoff` ran once on a clean clone of that commit, from synthesis to GDS and the
-hand-off views, in 137 minutes, and `signoff run signoff/mld.toml` ended `SIGNOFF PASS
-mld: 30 passed` in both modes; `signoff run signoff/mld.toml --release` on the same build
-ended `SIGNOFF PASS mld: 31 passed` too. The project's own checks passed on the same
-build (`runs/r21_release.rst`, figures in `runs/signoff.csv`). The figures below are
-run 21's. Release 1.0 (commit `d1b0558`, run 19) still builds from its commit.
+Release 1.1 is commit `62876ea`, and it is **signed off** (`doc/release.rst`, run 21).
+
+Release 1.2 adds `STATUS.SATURATED`, `IRQ_ENABLE[4]` and the identifier 0x4D4C4402
+(`doc/interface.rst`, Saturation status) by a metal-only change on release 1.1's layout:
+22 spare cells, 22 new nets and four moved data inputs, routed on M5 and below
+(`doc/spec.rst`, Saturation status). At commit `762ca83`, `make signoff` on the working
+build (run 25) checked that the base's final database has release 1.1's MD5 sum, made the
+change, and `signoff run signoff/eco/mld.toml` ended `SIGNOFF PASS mld: 31 passed` in
+both modes, with `frozen` holding the base layers, pins, outline and M6 to M9 and V5 to
+V8 to release 1.1's database; the project's own checks passed on the changed layout
+(`runs/r23_r25_signoff.rst`). **Release 1.2 is not yet released**: the release run (a
+clean clone of the release commit, `make signoff` once, then `--release` on the change's
+configuration) has not been made. A clean clone of `bac5ca5` rebuilt the base with
+release 1.1's sum (run 24) and was stopped in the change stage. The figures below are run
+25's, from the working build of the commit named; `runs/signoff.csv` holds them.
 
 The block is flat, so the sign-off command's own timing is the flat timing of the
 block; there is no level above it in this repository.
 
-| target | limit | measured (run 21 at `62876ea`) | release 1.0 (run 19) |
+| target | limit | release 1.2 change, run 25 at `762ca83` | release 1.1, run 21 at `62876ea` |
 |---|---|---|---|
-| sign-off command, both modes | `SIGNOFF PASS` | PASS, 30 checks, and PASS with `--release`; frozen, antenna, levels not applicable, record written | PASS |
-| bench on RTL and both netlists | all runs pass | 16 of 16 on RTL, 24 of 24 on the two netlists (the loop test among them) | same |
+| sign-off command, both modes | `SIGNOFF PASS` | PASS, 31 checks with `signoff/eco/mld.toml` (frozen and faults among them); `--release` not run | PASS, 30 checks, and PASS with `--release` |
+| base layers held to release 1.1 | no cell added, removed, moved or resized; M6 to M9 and V5 to V8 unchanged | frozen 11 of 11: 0 cells added, removed, moved or resized, 62 nets routed again; base sum checked (`make base-check`) | not applicable |
+| bench on RTL and both netlists | all runs pass | 16 of 16 on the changed RTL, 24 of 24 on its two netlists, the `saturation` test among them | 16 of 16, 24 of 24 |
 | sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | 256 |
-| coverage, mutants | 90% lines and branches; 85% and 70% caught | checks pass, 4 survivors (Known weaknesses) | same |
-| equivalence, RTL match | proved | equiv 6 of 6; rtl 7 of 7, with 695 of 28,473 points on 20,000 random cycles | equiv 6 of 6, rtl 7 of 7 |
-| cells after synthesis | about 50,000 (ceiling 100,000) | 62,662 (`synth_cells`) at `LANES = 2` | 62,662 |
-| outline | 1.6 aspect, 54% starting utilization | die 217.296 x 138.24 um, core 212.976 x 132.84 um (aspect 1.603), 53.9% at the start | same |
-| setup at SS, 1.125 GHz, 5% OCV, 27 ps uncertainty | not negative | +11.9 ps (`func`) | +11.7 ps |
-| hold at FF (and SS, TT), 10 ps uncertainty | not negative | +9.5 ps worst over both modes | +7.7 ps |
+| coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% lines, 99.5% branches; 93.3% and 90.0% caught | checks pass |
+| equivalence, RTL match | proved | equiv 6 of 6 against the changed RTL's netlist; rtl 7 of 7 against the changed RTL, with 694 of 28,479 points on 20,000 random cycles | equiv 6 of 6; rtl 7 of 7, 695 points |
+| cells after synthesis | about 50,000 (ceiling 100,000) | 62,487 for the changed RTL (`synth_cells`); the layout keeps release 1.1's cells | 62,662 |
+| outline | 1.6 aspect, 54% starting utilization | unchanged: die 217.296 x 138.24 um, core 212.976 x 132.84 um | same |
+| setup at SS, 1.125 GHz, 5% OCV, 27 ps uncertainty | not negative | +10.4 ps (`func`); the new paths +22.9 ps | +11.9 ps |
+| hold at FF (and SS, TT), 10 ps uncertainty | not negative | +9.3 ps worst over both modes; the new paths +39.1 ps | +9.5 ps |
 | design rules: slew, capacitance, fanout | Liberty's, and the SDCs' 320 ps data, 60 ps clock and fanout 32 | met at SS, TT and FF in both modes (electrical, 19 of 19) | same |
-| accumulate loop setup at SS (R1) | not negative | +14.3 ps, bank read data to a merge register (merge register to itself +101.9 ps); estimate, typical-only SRAM view (`make loop-slack`) | +13.9 ps |
-| insertion delay over all clk sinks | at most 350 ps | 271.6 ps at SS, 185.8 ps at FF (late arrival with the 5% derate, sign-off SPEF; `make clock-report`) | 273.7 / 188.1 ps |
-| skew over all clk sinks, macros included | at most 80 ps | 71.2 ps at SS, 48.7 ps at FF, over 8,959 registers and 9 macro clock pins (`make clock-report`) | 71.9 / 49.7 ps |
-| stream port registers from the mean arrival | 30 ps (sign-off allows 44) | -27.0 to +12.0 ps at SS, -17.5 to +8.4 ps at FF over 157 registers; sign-off clocks check passes | -27.4 to +12.2 ps at SS |
-| SLVT share of cells | at most 35% | 3.7% (2,542 of 68,531 cells, fill and taps aside; `make clock-report`) | 3.8% |
-| static IR drop, 54 feed points a rail | at most 3% (2.5% planned) | 1.92% VDD, 1.72% VSS at 76.7 mW, TT (estimate) | 1.92% / 1.72% |
-| signal layers, supply layers | M1 to M7, M8 and M9 | met (sign-off routing check) | same |
-| DRC, LVS, antennas | clean | drc pass (62 of 308 windows, no rule beyond stock blocks'), lvs 7 of 7, no antenna rules in the kit | same |
-| scan chains | 7 in clk, 1 in pclk, every chain shifts | 7 chains of 1,279 or 1,280 flops in clk and one of 86 in pclk, all 9,045 flops shifted with 0 mismatches; 68 spare flops off the chains (`make scan-shift`) | same, no spares |
-| no control output unknown after reset | none | none on the final netlist (Icarus, four-state); the RTL is not read by Icarus (`make reset-x`) | same |
-| spare cells | every row point within 30 um of a group | 34 groups, 646 cells (68 flip-flops), reach 25.9 um, 83.0 um2 (`make spares`) | none |
-| hand-off views read alone | equal to the sign-off within 1 ps; abstract over the outline; supplies as pg_pin | setup 11.877 ps at SS and hold 9.547 ps at FF in a fresh OpenSTA, equal to the sign-off; abstract covers M1 to M9 and agrees with both models pin by pin; both models declare `VDD` and `VSS` as supplies (`make views-read`) | timing equal; north strip open, supplies as inputs |
+| accumulate loop setup at SS (R1) | not negative | +14.3 ps (estimate, typical-only SRAM view; `make loop-slack`) | +14.3 ps |
+| insertion delay over all clk sinks | at most 350 ps | 271.6 ps at SS, 185.8 ps at FF, 8,961 registers (the two new flip-flops among them; `make clock-report`) | 271.6 / 185.8 ps, 8,959 registers |
+| skew over all clk sinks, macros included | at most 80 ps | 71.2 ps at SS, 48.7 ps at FF | 71.2 / 48.7 ps |
+| stream port registers from the mean arrival | 30 ps (sign-off allows 44) | -27.0 to +12.1 ps at SS, -17.5 to +8.4 ps at FF | -27.0 to +12.0 ps at SS |
+| SLVT share of cells | at most 35% | 3.7% | 3.7% |
+| static IR drop, 54 feed points a rail | at most 3% (2.5% planned) | 1.92% at 76.7 mW, TT (estimate) | 1.92% / 1.72% |
+| signal layers, supply layers | M1 to M7, M8 and M9 | met; the change's nets on M1 to M5 | same |
+| DRC, LVS, antennas | clean | drc pass (62 of 308 windows; 22 of the 58 changed nets lie in none of them, `make eco-drc-windows`), lvs 7 of 7, no antenna rules in the kit | drc pass (62 of 308 windows), lvs 7 of 7 |
+| scan chains | 7 in clk, 1 in pclk, every chain shifts | 1,279, 1,280 (four) and 1,281 (chains 5 and 6) in clk, 86 in pclk, 9,047 flops shifted with 0 mismatches; 66 spare flops off the chains (`make scan-shift`, spread of two, Known weaknesses) | 1,279 or 1,280 in clk, 86 in pclk, 9,045 flops |
+| no control output unknown after reset | none | none on the changed netlist (Icarus, four-state; `make reset-x`) | same |
+| spare cells | every row point within 30 um of a group | 34 groups, 490 free gates and 66 free flip-flops left, reach 25.9 um (`make spares`) | 34 groups, 646 cells, reach 25.9 um |
+| hand-off views read alone | equal to the sign-off within 1 ps; abstract over the outline; supplies as pg_pin | `views/eco/`: setup 10.389 ps and hold 9.327 ps, equal to the sign-off; abstract unchanged (`make views-read`) | `views/`: equal |
 
 Figures that rest on the SRAMs' typical-only timing views (paths into and out of the
 macros, the accumulate loop among them) and on their stated power are estimates.
@@ -90,12 +101,36 @@ macros, the accumulate loop among them) and on their stated power are estimates.
   both, and four planted faults that the sign-off sees caught.
 - `make signoff`, which rebuilds every stage from the checkout and runs the sign-off
   command and the project's own checks, ran once from a clean clone of the release
-  1.1 commit without a restart (run 21).
+  1.1 commit without a restart (run 21). `make signoff-base` keeps that sign-off of
+  release 1.1's layout.
+- Release 1.2's change (`STATUS.SATURATED`, `IRQ_ENABLE[4]`, ID 0x4D4C4402): specified
+  first (`doc/interface.rst`, `doc/spec.rst`), reviewed (`doc/design_review.rst`, R18 to
+  R22 and cases C1 to C8), written as RTL and bench patches (`eco/rtl.patch`,
+  `eco/bench.patch`) that `make eco-src` applies to a copy, tested by the directed test
+  `saturation` and three new bound assertions, and made on release 1.1's layout by the
+  change file `eco/saturated.tcl` through the spare ECO stage. Its configuration
+  `signoff/eco/mld.toml` has the locked limits, `[frozen]` against the base's final
+  database, goals of no cell added, removed, moved or resized, and faults on the changed
+  sources; `make signoff` signs it off after `make base-check` holds the rebuilt base to
+  release 1.1's MD5 sum. Run 25 passed it on the working build.
 
 ## Open
 
 Nothing that the sign-off command judges is open, so there is no `signoff/pending` list.
 What was not done or rests on estimates:
+
+- Release 1.2's release run has not been made: a clean clone of the release commit,
+  `make signoff` once without interruption, then `signoff run signoff/eco/mld.toml
+  --release`. Run 25 signed the change off on the working build (whose base has release
+  1.1's sum), and run 24 rebuilt the base from a clean clone with that sum; neither is
+  the release run. `doc/release.rst` has no 1.2 release section until it is made.
+- The sign-off's DRC did not read 22 of the 58 nets that the change routed again, the
+  nets inside spare group 10 among them: none of its 62 windows covers them
+  (`runs/r23_r25_signoff.rst`). The router left 0 markers there, which is the only check
+  of that metal.
+- The change's new nets to groups 13 and 20 run 25 to 45 um, and the base paths through
+  the tapped nets lost up to 79.3 ps of setup slack (all keep more than 35 ps); the worst
+  path of the block, whose nets were not touched, moved from +11.9 to +10.4 ps.
 
 - The SRAM macros have typical-only timing views and stated power (`[power]`
   `macro_mw`), so the paths through them, the accumulate loop, power and IR drop are
@@ -116,6 +151,22 @@ What was not done or rests on estimates:
   and `apb_ready_in_access`, failed once on scratch RTL faults that no target repeats.
 
 ## Known weaknesses
+
+- Release 1.2: a write of 1 to `SATURATED` in the cycle in which it is set is judged only
+  by the bound assertion `saturated_set_wins` (`make eco-invariants`); the ports cannot
+  place a clear in a given cycle, so a fault in which the clear wins passes the sign-off's
+  bench and its netlist runs (`runs/r22_saturated_eco.rst`). `make invariants-fails`
+  covers the base's assertions only; the three new ones were seen to fire on scratch
+  faults, and no target repeats that.
+- Release 1.2 leaves the `clk` chains at 1,279 to 1,281 flip-flops (spread two, against
+  one in release 1.1): chain 0 lies in the west quarter, away from the spare groups near
+  the register block. The longest chain is the least that 8,961 flip-flops in seven
+  chains allow; `make scan-shift` takes `SCAN_SPREAD=2` for the change only.
+- The change file names twelve nets of release 1.1's netlist by the names
+  that synthesis gave them. `make eco-nets` proves each one's function by random
+  simulation of that netlist against the RTL's definition, not by a proof; its first
+  patterns missed the rounding carry into bit 24, and the wrong lane 0 overflow net that
+  they passed was found by the sign-off's `equiv` (`runs/r22_saturated_eco.rst`).
 
 - Four mutants survive the sign-off's mutants check, which simulates a flattened netlist
   without internal names and counts only what the testbench sees at the ports.
@@ -156,7 +207,8 @@ What was not done or rests on estimates:
 - The committed views equal the built ones only at the pinned 8 threads; at another
   thread count the detailed router takes other paths.
 - The spare flip-flops take no clock, so a change that uses one must also route its
-  clock pin to a leaf net of the tree; the trial took the leaf of `u_regs.irq_level_reg`.
+  clock pin to a leaf net of the tree; release 1.2's two take the leaves of their scan
+  hosts.
   The spare placement plans its reach on a sample of the rows and leaves 2 um for the
   legalizer; only `make spares` measures the reach on every row.
 
@@ -169,15 +221,26 @@ Verilator, Icarus Verilog, KLayout's Python module, and the ASAP7 platform under
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL with the bound invariants and their failure demonstration, and beside them the flow through placement, the floorplan and spare checks (with their failure demonstrations), and the sign-off tool's early checks on the placed database |
+| `make ci` | the test command: bench, coverage and mutants on the RTL with the bound invariants and their failure demonstration; beside them the flow through placement, the floorplan, spare and base checks (with their failure demonstrations), and the sign-off tool's early checks on the placed database; and the bench, coverage, mutants and bound invariants on the changed RTL of release 1.2 |
 | `make synth floorplan pdn place cts grt route eco final gds` | the flow stage by stage, each from the previous checkpoint, restarted when its inputs' content changes |
 | `make views` | the hand-off views in `build/mld/views` |
-| `make signoff` | every stage from the checkout, the sign-off command into `build/signoff`, then the project's own checks; `build/signoff-steps/summary.txt` keeps the verdicts |
+| `make signoff` | every base stage from the checkout, the base check against release 1.1's sum, the release 1.2 change, its views, `signoff run signoff/eco/mld.toml` into `build/signoff-eco`, then the project's own checks on the changed layout; `build/signoff-eco-steps/summary.txt` keeps the verdicts |
 | `make check` | holds the placed design to the floorplan and scan targets |
 | `make scan-shift reset-x clock-report loop-slack spares views-check views-read invariants` | the project's own checks, each with a `-fails` target that shows it failing on a bad input |
 | `make spare-eco SPARE_CHANGE=FILE` | a metal-only change with the spare cells on a copy of the final database, into `build/mld/spare-trial` (`eco/spare_trial.tcl` is the trial) |
 | `make eco-fails` | plants a router marker and sees the ECO stage stop on it (about 47 minutes at 4 threads) |
 | `make views-commit pin-table` | copies the abstract, both timing models and both SDCs from the build into `views/`, and writes the pin table of `doc/integration_pins.rst` from the committed abstract |
 | `make bump-sources` | regenerates `signoff/mld.sources.toml`, the IR feed points under the bump pads |
+| `make signoff-base` | release 1.1's own sign-off: every stage, `signoff/mld.toml` and the project's checks on the base layout |
+| `make base-check` | fails unless the base's final database has release 1.1's MD5 sum (`eco/base_final.md5`); `base-check-fails` shows it failing on the placed database |
+| `make eco-src eco-synth` | the changed RTL and bench (`eco/rtl.patch`, `eco/bench.patch`) on a copy in `build/mld/eco-src`, and its synthesis for `equiv` |
+| `make eco-final eco-gds eco-views eco-picture` | the release 1.2 change (`eco/saturated.tcl`) on the checked base, into `build/mld/eco`, with its GDS, views and picture; `eco-views-commit` copies the small views to `views/eco/` |
+| `make eco-nets` | proves on the base netlist that each net the change taps by name carries its function; `eco-nets-fails` shows it failing on a wrong net |
+| `make eco-paths eco-taps eco-drc-windows` | worst slack of the change's new paths in both modes at both corners; base paths through the tapped nets before and after; the sign-off DRC's windows against the changed nets |
+| `make eco-invariants` | the bound invariants, the new assertions among them, on the changed RTL and bench |
+
+A later full build of the changed design starts from the base: `make signoff` rebuilds
+release 1.1's database from `rtl/` and the flow, checks its sum, and makes the change
+on it; the changed RTL exists only as `eco/rtl.patch` applied to a copy.
 
 The runs and their records are in `runs/`.
