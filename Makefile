@@ -119,4 +119,4 @@ ci-layout:
 ci-eco:
 	$(MAKE) -j 1 eco-src
 	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-eco-ci -j 4
-	$(MAKE) -j 1 eco-invariants
+	$(MAKE) -j 1 eco-invariants eco-invariants-fails

@@ -263,9 +263,9 @@ are the cases that the change itself raises.
      - A write of 1 to ``SATURATED`` in the cycle in which a saturation sets it.
      - cannot meet a requirement
      - The set wins, as for the other status bits.
-     - assertion ``saturated_set_wins`` (fired on a scratch fault in which the clear
-       wins); ``saturation`` test writes 16 clears during a swath that saturates in
-       every tap. The ports cannot place a clear in a given cycle, so the bench's
+     - assertion ``saturated_set_wins``, which ``make eco-invariants-fails`` sees fire
+       on a planted fault in which the clear wins; ``saturation`` test writes 16
+       clears during a swath that saturates in every tap. The ports cannot place a clear in a given cycle, so the bench's
        comparisons alone do not see that fault (Known weaknesses).
    * - C5
      - Both lanes, or the input and the output, saturate in one cycle.

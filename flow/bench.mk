@@ -100,7 +100,9 @@ invariants:
 
 # Each patch in tests/mutants plants one fault in a copy of the rtl, and its assertion must
 # fire in the run named with it. The bench alone lets the first four through.
-INVARIANT_MUTANTS = \
+MUTANT_RTL ?= rtl
+MUTANT_PATCHES ?= tests/mutants
+INVARIANT_MUTANTS ?= \
   coefficient_read_any_access:coefficient_port_read:+test=framing \
   beat_last_without_total:beat_flags_held:+test=workload \
   skid_user_without_beat:skid_held:+test=workload \
@@ -112,7 +114,7 @@ INVARIANT_MUTANTS = \
 # Each fault of the bench's own APB master breaks one rule once, on the rtl as it is,
 # in a workload run. Only this target compiles the file that makes them.
 APB_FAULTS_FILE = tests/apb/mld_apb_faults.sv
-APB_FAULTS = \
+APB_FAULTS ?= \
   setup_with_enable:apb_setup_first \
   setup_dropped:apb_access_follows_setup \
   enable_without_select:apb_enable_with_select \
@@ -128,9 +130,9 @@ invariants-fails:
 	  work=$(INVARIANTS_FAILS_DIR)/$$name; \
 	  rm -rf $$work; \
 	  mkdir -p $$work; \
-	  cp -r rtl $$work/rtl; \
-	  if ! patch -s --batch --forward -F 0 -p1 -d $$work < tests/mutants/$$name.patch > $$work/patch.log 2>&1; then \
-	    echo "invariants-fails: FAIL tests/mutants/$$name.patch does not apply, see $$work/patch.log"; \
+	  cp -r $(MUTANT_RTL) $$work/rtl; \
+	  if ! patch -s --batch --forward -F 0 -p1 -d $$work < $(MUTANT_PATCHES)/$$name.patch > $$work/patch.log 2>&1; then \
+	    echo "invariants-fails: FAIL $(MUTANT_PATCHES)/$$name.patch does not apply, see $$work/patch.log"; \
 	    status=1; \
 	    continue; \
 	  fi; \
@@ -146,6 +148,7 @@ invariants-fails:
 	    status=1; \
 	  fi; \
 	done; \
+	if [ -n "$(strip $(APB_FAULTS))" ]; then \
 	work=$(INVARIANTS_FAILS_DIR)/apb_faults; \
 	rm -rf $$work; \
 	mkdir -p $$work; \
@@ -164,6 +167,7 @@ invariants-fails:
 	    status=1; \
 	  fi; \
 	done; \
+	fi; \
 	if [ $$status -ne 0 ]; then \
 	  echo "invariants-fails: FAIL"; \
 	  exit 1; \

@@ -162,3 +162,18 @@ eco-taps: scripts/eco_paths.tcl
 	wait
 	python3 scripts/eco_taps.py --base $(ECO_DIR)/eco-taps-base-SS.log $(ECO_DIR)/eco-taps-base-FF.log \
 	  --changed $(ECO_DIR)/eco-taps-eco-SS.log $(ECO_DIR)/eco-taps-eco-FF.log
+
+# the new bound assertions on scratch faults of the changed rtl: each patch in
+# tests/mutants/eco plants one fault in a copy of build/mld/eco-src/rtl, and its assertion
+# must fire in the run named with it
+ECO_RTL_NAMES = $(shell python3 -c "import json; print(' '.join(name.replace('$(ECO_SRC)/', '') for name in json.load(open('$(ECO_JSON)'))['files']))")
+ECO_INVARIANT_MUTANTS = \
+  clear_wins_saturated:saturated_set_wins:+test=framing,saturation \
+  saturated_after_done:saturated_before_done:+test=workload \
+  input_unqualified:saturation_in_swath:+test=framing,saturation
+.PHONY: eco-invariants-fails
+eco-invariants-fails: eco-src
+	@$(call eco_sources,eco-invariants-fails)
+	$(MAKE) invariants-fails DESIGN_JSON=$(ECO_JSON) RTL_FILES="$(ECO_RTL_NAMES)" \
+	  INVARIANTS_FILE=$(ECO_SRC)/tb/mld_invariants.sv INVARIANTS_FAILS_DIR=$(BUILD_DIR)/eco-invariants-fails \
+	  MUTANT_RTL=$(ECO_SRC)/rtl MUTANT_PATCHES=tests/mutants/eco INVARIANT_MUTANTS="$(ECO_INVARIANT_MUTANTS)" APB_FAULTS=

@@ -155,9 +155,10 @@ What was not done or rests on estimates:
 - Release 1.2: a write of 1 to `SATURATED` in the cycle in which it is set is judged only
   by the bound assertion `saturated_set_wins` (`make eco-invariants`); the ports cannot
   place a clear in a given cycle, so a fault in which the clear wins passes the sign-off's
-  bench and its netlist runs (`runs/r22_saturated_eco.rst`). `make invariants-fails`
-  covers the base's assertions only; the three new ones were seen to fire on scratch
-  faults, and no target repeats that.
+  bench and its netlist runs (`runs/r22_saturated_eco.rst`). `make eco-invariants-fails`
+  (in CI) plants that fault and two more in a copy of the changed RTL
+  (`tests/mutants/eco/`) and sees `saturated_set_wins`, `saturated_before_done` and
+  `saturation_in_swath` fire.
 - Release 1.2 leaves the `clk` chains at 1,279 to 1,281 flip-flops (spread two, against
   one in release 1.1): chain 0 lies in the west quarter, away from the spare groups near
   the register block. The longest chain is the least that 8,961 flip-flops in seven
@@ -237,7 +238,7 @@ Verilator, Icarus Verilog, KLayout's Python module, and the ASAP7 platform under
 | `make eco-final eco-gds eco-views eco-picture` | the release 1.2 change (`eco/saturated.tcl`) on the checked base, into `build/mld/eco`, with its GDS, views and picture; `eco-views-commit` copies the small views to `views/eco/` |
 | `make eco-nets` | proves on the base netlist that each net the change taps by name carries its function; `eco-nets-fails` shows it failing on a wrong net |
 | `make eco-paths eco-taps eco-drc-windows` | worst slack of the change's new paths in both modes at both corners; base paths through the tapped nets before and after; the sign-off DRC's windows against the changed nets |
-| `make eco-invariants` | the bound invariants, the new assertions among them, on the changed RTL and bench |
+| `make eco-invariants eco-invariants-fails` | the bound invariants, the new assertions among them, on the changed RTL and bench, and the new assertions firing on planted faults of the changed RTL |
 
 A later full build of the changed design starts from the base: `make signoff` rebuilds
 release 1.1's database from `rtl/` and the flow, checks its sum, and makes the change
