@@ -9,7 +9,8 @@ by a metal-only change on release 1.1's layout. It has not been released: its re
 run (a clean clone of the release commit, ``make signoff`` once, then ``signoff run
 signoff/eco/mld.toml --release``) has not been made. This section gives the change and
 run 25, which signed it off at ``762ca83`` on the working build, whose base has release
-1.1's MD5 sum (``runs/r23_r25_signoff.rst``).
+1.1's MD5 sum, and ``--release`` on the same build, which ended ``SIGNOFF PASS mld: 32
+passed`` (``runs/r23_r25_signoff.rst``).
 
 The change
 ~~~~~~~~~~

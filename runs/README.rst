@@ -373,9 +373,9 @@ clock pins.
      - not judged
      - not judged
    * - 25
-     - ``make signoff`` on the working build at ``762ca83`` with 22e
-       (``r23_r25_signoff.rst``)
-     - sign-off, PASS
+     - ``make signoff`` on the working build at ``762ca83`` with 22e, then
+       ``--release`` on the same build (``r23_r25_signoff.rst``)
+     - sign-off, PASS; ``--release`` PASS
      - +10.4
      - 0
      - +9.3

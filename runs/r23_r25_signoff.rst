@@ -65,6 +65,12 @@ The working build with run 20's base and run 22e's change (copied into
   and 66 free flip-flops, reach 25.9 um; views equal to the sign-off (setup 10.389 ps,
   hold 9.327 ps) with the abstract over the outline.
 
+``signoff run signoff/eco/mld.toml --release`` followed on the same working build
+(run 25r, into ``build/signoff-eco-release``, 10:33 to 11:16): ``SIGNOFF PASS mld: 32
+passed; not applicable: antenna, levels``, with ``record`` 18 of 18 against run 25's
+``runs/signoff.csv`` and ``faults`` 4 of 4. This is the release bars on the working
+build, not the release run, which starts from a clean clone.
+
 New paths (``make eco-paths`` on the sign-off's parasitics), worst slack:
 
 .. list-table::
@@ -103,3 +109,10 @@ windows; 36 of the 58 routed nets have a wire box that overlaps one of them. The
 ``eco_enable_d``), the clock leaf ``clknet_leaf_6_clock_free_7_out``, and groups 15's and
 20's short nets: the sign-off's DRC did not read their metal, and the router's own
 markers (0) were the only check there.
+
+CI
+--
+
+A clean clone of ``9b260de`` ran ``.ci/run`` with an empty home beside the working build's
+``--release`` run: it passed in 17 minutes 44 seconds, the bench, coverage, mutants and the
+new planted faults on the changed RTL among its parts (``make ci-eco``).

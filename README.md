@@ -30,7 +30,8 @@ Release 1.2 adds `STATUS.SATURATED`, `IRQ_ENABLE[4]` and the identifier 0x4D4C44
 build (run 25) checked that the base's final database has release 1.1's MD5 sum, made the
 change, and `signoff run signoff/eco/mld.toml` ended `SIGNOFF PASS mld: 31 passed` in
 both modes, with `frozen` holding the base layers, pins, outline and M6 to M9 and V5 to
-V8 to release 1.1's database; the project's own checks passed on the changed layout
+V8 to release 1.1's database; the project's own checks passed on the changed layout, and
+`--release` on the same build ended `SIGNOFF PASS mld: 32 passed`
 (`runs/r23_r25_signoff.rst`). **Release 1.2 is not yet released**: the release run (a
 clean clone of the release commit, `make signoff` once, then `--release` on the change's
 configuration) has not been made. A clean clone of `bac5ca5` rebuilt the base with
@@ -42,7 +43,7 @@ block; there is no level above it in this repository.
 
 | target | limit | release 1.2 change, run 25 at `762ca83` | release 1.1, run 21 at `62876ea` |
 |---|---|---|---|
-| sign-off command, both modes | `SIGNOFF PASS` | PASS, 31 checks with `signoff/eco/mld.toml` (frozen and faults among them); `--release` not run | PASS, 30 checks, and PASS with `--release` |
+| sign-off command, both modes | `SIGNOFF PASS` | PASS, 31 checks with `signoff/eco/mld.toml` (frozen and faults among them), and PASS with `--release` on the same working build (32 checks, record 18 of 18) | PASS, 30 checks, and PASS with `--release` |
 | base layers held to release 1.1 | no cell added, removed, moved or resized; M6 to M9 and V5 to V8 unchanged | frozen 11 of 11: 0 cells added, removed, moved or resized, 62 nets routed again; base sum checked (`make base-check`) | not applicable |
 | bench on RTL and both netlists | all runs pass | 16 of 16 on the changed RTL, 24 of 24 on its two netlists, the `saturation` test among them | 16 of 16, 24 of 24 |
 | sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | 256 |
