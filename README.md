@@ -124,7 +124,7 @@ What was not done or rests on estimates:
   `make signoff` once without interruption, then `signoff run signoff/eco/mld.toml
   --release`. Run 25 signed the change off on the working build (whose base has release
   1.1's sum), and run 24 rebuilt the base from a clean clone with that sum; neither is
-  the release run. `doc/release.rst` has no 1.2 release section until it is made.
+  the release run. `doc/release.rst` gives 1.2 as a candidate until it is made.
 - The sign-off's DRC did not read 22 of the 58 nets that the change routed again, the
   nets inside spare group 10 among them: none of its 62 windows covers them
   (`runs/r23_r25_signoff.rst`). The router left 0 markers there, which is the only check
