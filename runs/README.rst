@@ -315,6 +315,30 @@ clock pins.
      - not recorded
      - not recorded
      - 16,770
+   * - 22a
+     - release 1.2 change at 4 threads, the whole router capped at M5
+       (``r22_saturated_eco.rst``)
+     - metal-only change, stopped (DRT-0155, a base net's guide on M6)
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - not judged
+     - not judged
+     - not judged
+     - 16,770
+   * - 22c
+     - ``make eco-final`` at 8 threads, scan hosts in chains 5 and 6
+     - metal-only change, routed with 0 markers, stopped in the stage's length report;
+       outputs deleted by make
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - 0
+     - not judged
+     - not judged
+     - 16,770
    * - 22b
      - release 1.2 change at 4 threads on the working build's base, first tapped nets
        (``r22_saturated_eco.rst``); ``--only equiv,rtl,structure,crossings,frozen``

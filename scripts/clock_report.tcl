@@ -1,13 +1,5 @@
-proc setting {name default} {
-  if {[info exists ::env($name)] && $::env($name) ne ""} {
-    return $::env($name)
-  }
-  if {$default eq ""} {
-    puts "clock_report: FAIL $name is not set"
-    exit 1
-  }
-  return $default
-}
+set ::check_name clock_report
+source [file join [file dirname [info script]] setting.tcl]
 
 set database [setting CLOCK_DB ""]
 set corner [setting CLOCK_CORNER ""]

@@ -2,13 +2,8 @@
 # mode a session: paths into the new flip-flops and into the base pins that the change
 # moved to new nets, and paths from the new flip-flops. The pins come from the change
 # file's base_rewire and spare_drive lines. Figures only: the sign-off times every path.
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "eco_paths: FAIL $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+set ::check_name eco_paths
+source [file join [file dirname [info script]] setting.tcl]
 set database [setting ECO_PATHS_DB]
 set corner [setting ECO_PATHS_CORNER]
 set mode [setting ECO_PATHS_MODE]

@@ -1,10 +1,5 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "loop_slack: FAIL $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+set ::check_name loop_slack
+source [file join [file dirname [info script]] setting.tcl]
 
 set database [setting LOOP_DB]
 set libraries [setting LOOP_LIBS]

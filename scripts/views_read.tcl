@@ -1,10 +1,5 @@
-proc setting {name} {
-  if {![info exists ::env($name)] || $::env($name) eq ""} {
-    puts "views_read: FAIL $name is not set"
-    exit 1
-  }
-  return $::env($name)
-}
+set ::check_name views_read
+source [file join [file dirname [info script]] setting.tcl]
 
 proc require {path} {
   if {![file isfile $path] || [file size $path] == 0} {

@@ -32,6 +32,21 @@ for layer in view.each_layer():
     else:
         layer.visible = False
 
+
+def mark_squares(layer, colour, size, centres):
+    """Squares of the given size at the centres, on a layer of their own in one colour."""
+    layout = view.cellview(0).layout()
+    index = layout.layer(layer, 0)
+    for x, y in centres:
+        layout.top_cell().shapes(index).insert(pya.DBox(x - size / 2, y - size / 2, x + size / 2, y + size / 2))
+    node = pya.LayerPropertiesNode()
+    node.source = f"{layer}/0@1"
+    node.fill_color = colour
+    node.frame_color = colour
+    node.dither_pattern = 0
+    view.insert_layer(view.end_layers(), node)
+
+
 # each spare group as a black square of 5 um, since its cells are too small to see
 if arguments.def_file:
     with open(arguments.def_file) as stream:
@@ -44,18 +59,11 @@ if arguments.def_file:
         cells[cell] = (int(x) / units, int(y) / units)
     if not groups:
         raise SystemExit(f"no spare cells in {arguments.def_file}")
-    layout = view.cellview(0).layout()
-    marks = layout.layer(255, 0)
+    centres = []
     for points in groups.values():
-        x = sum(point[0] for point in points) / len(points)
-        y = sum(point[1] for point in points) / len(points)
-        layout.top_cell().shapes(marks).insert(pya.DBox(x - 2.5, y - 2.5, x + 2.5, y + 2.5))
-    mark = pya.LayerPropertiesNode()
-    mark.source = "255/0@1"
-    mark.fill_color = 0x000000
-    mark.frame_color = 0x000000
-    mark.dither_pattern = 0
-    view.insert_layer(view.end_layers(), mark)
+        centres.append((sum(point[0] for point in points) / len(points),
+                        sum(point[1] for point in points) / len(points)))
+    mark_squares(255, 0x000000, 5.0, centres)
     print(f"picture: {len(groups)} spare groups marked")
 
     # the spare cells that a change uses, each as a red square of 2.5 um at its own place
@@ -65,16 +73,7 @@ if arguments.def_file:
         missing = [cell for cell in used if cell not in cells]
         if not used or missing:
             raise SystemExit(f"spare cells of {arguments.change} not in {arguments.def_file}: {missing or 'none named'}")
-        red = layout.layer(254, 0)
-        for cell in used:
-            x, y = cells[cell]
-            layout.top_cell().shapes(red).insert(pya.DBox(x - 1.25, y - 1.25, x + 1.25, y + 1.25))
-        node = pya.LayerPropertiesNode()
-        node.source = "254/0@1"
-        node.fill_color = 0xff0000
-        node.frame_color = 0xff0000
-        node.dither_pattern = 0
-        view.insert_layer(view.end_layers(), node)
+        mark_squares(254, 0xff0000, 2.5, [cells[cell] for cell in used])
         print(f"picture: {len(used)} spare cells of {arguments.change} marked in red")
 
 box = view.cellview(0).layout().top_cell().dbbox()
