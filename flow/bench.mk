@@ -109,7 +109,8 @@ INVARIANT_MUTANTS ?= \
   credit_at_last_tap:last_taps_back_to_back:+test=backpressure \
   skid_from_output:skid_loaded:+test=backpressure \
   user_second_beat:first_beat_meets_empty:+test=backpressure \
-  ready_from_request:apb_no_stale_ready:+test=registers
+  ready_from_request:apb_no_stale_ready:+test=registers \
+  ready_stretched:apb_ready_in_access:+test=registers
 
 # Each fault of the bench's own APB master breaks one rule once, on the rtl as it is,
 # in a workload run. Only this target compiles the file that makes them.
@@ -118,7 +119,8 @@ APB_FAULTS ?= \
   setup_with_enable:apb_setup_first \
   setup_dropped:apb_access_follows_setup \
   enable_without_select:apb_enable_with_select \
-  access_held:apb_access_ends
+  access_held:apb_access_ends \
+  address_changed:apb_held_while_waiting
 
 invariants-fails:
 	@status=0; \

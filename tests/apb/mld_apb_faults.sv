@@ -41,6 +41,15 @@ module mld_apb_faults (mld_bench_if bus);
             @(negedge bus.pclk);
           @(negedge bus.pclk);
         end
+        "address_changed": begin
+          // the first cycle of an access phase is a wait state, since the
+          // responder answers through its request handshake (apb_no_stale_ready)
+          bus.psel = 1'b1;
+          @(negedge bus.pclk);
+          bus.penable = 1'b1;
+          @(negedge bus.pclk);
+          bus.paddr = address_status;
+        end
         default: begin
           $display("apb fault %s: unknown", fault);
           $finish;

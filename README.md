@@ -148,8 +148,7 @@ What was not done or rests on estimates:
 - The directed tests of R14 to R16 run inside the `registers` run, since the sign-off
   allows twelve runs. No RTL fault was found that only the reset-edge test catches.
 - `make eco-fails` takes 46 minutes at 4 threads, so it ran once (run 21's record) and
-  is not part of `make signoff` or CI. Two older APB assertions, `apb_held_while_waiting`
-  and `apb_ready_in_access`, failed once on scratch RTL faults that no target repeats.
+  is not part of `make signoff` or CI.
 
 ## Known weaknesses
 
@@ -182,15 +181,18 @@ What was not done or rests on estimates:
   assertions bound by `tb/mld_invariants.sv` state these invariants, and `make
   invariants` runs the twelve runs with them. `make invariants-fails` applies each of
   the three mutants (`tests/mutants/`) to a copy of the RTL and sees
-  `coefficient_port_read`, `beat_flags_held` and `skid_held` fire. Four more scratch
-  faults fire the other bound invariants and `apb_no_stale_ready`: a credit checked at
+  `coefficient_port_read`, `beat_flags_held` and `skid_held` fire. Four more planted
+  faults (`tests/mutants/`) fire the other bound invariants and `apb_no_stale_ready`: a credit checked at
   tap 7 instead of tap 0 (`last_taps_back_to_back`, which the bench alone lets pass), a
   skid register loaded from the output register (`skid_loaded`), TUSER on the second
   beat of a swath (`first_beat_meets_empty`) and `pready` taken from the request
   (`apb_no_stale_ready`). A faulty bench master (`tests/apb/mld_apb_faults.sv`, which
   only that target compiles) fires `apb_setup_first`, `apb_access_follows_setup`,
-  `apb_enable_with_select` and `apb_access_ends`. A faulty master cannot fire
-  `apb_no_stale_ready` first, because `pready` can reach a first access cycle only after
+  `apb_enable_with_select`, `apb_access_ends` and, with an address changed in the wait
+  state, `apb_held_while_waiting`; an RTL fault that stretches `pready` over the cycle
+  after the access (`tests/mutants/ready_stretched.patch`) fires `apb_ready_in_access`.
+  Each of the seven APB assertions thus fires in `make invariants-fails`. A faulty
+  master cannot fire `apb_no_stale_ready` first, because `pready` can reach a first access cycle only after
   a setup phase held too long, which `apb_access_follows_setup` reports first.
 - The synthesized size is 25% above the 50,000 cells first estimated. The IFFT alone is
   about 27,500 cells; `doc/spec.rst` (Size) takes the planned size as about 62,000 cells
