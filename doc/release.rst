@@ -1,16 +1,24 @@
 mld releases
 ============
 
-Release 1.2 (not yet released)
-------------------------------
+Release 1.2
+-----------
 
-Release 1.2 adds ``STATUS.SATURATED``, ``IRQ_ENABLE[4]`` and the identifier 0x4D4C4402
-by a metal-only change on release 1.1's layout. It has not been released: its release
-run (a clean clone of the release commit, ``make signoff`` once, then ``signoff run
-signoff/eco/mld.toml --release``) has not been made. This section gives the change and
-run 25, which signed it off at ``762ca83`` on the working build, whose base has release
-1.1's MD5 sum, and ``--release`` on the same build, which ended ``SIGNOFF PASS mld: 32
-passed`` (``runs/r23_r25_signoff.rst``).
+Release 1.2 of ``mld`` is commit ``8cb0efe``. It adds ``STATUS.SATURATED``,
+``IRQ_ENABLE[4]`` and the identifier 0x4D4C4402 by a metal-only change on release 1.1's
+layout. Run 26 cloned that commit into an empty folder and ran ``make signoff`` once
+without interruption (178 minutes, 8 threads): the base stages rebuilt release 1.1's
+final database with its MD5 sum ``73ece4d6bcd8496a4d1c9e0b0dd982d0``, the change was
+made on it, and ``signoff run signoff/eco/mld.toml`` ended ``SIGNOFF PASS mld: 30
+passed; not applicable: lock, antenna, levels, record``, with every project check
+passing on the changed layout. ``lock`` was not applicable because the sign-off command
+found no lock to compare in the folder of that run; ``signoff run signoff/eco/mld.toml
+--release`` on the same build, moved unchanged to a folder where it found one, ended
+``SIGNOFF PASS mld: 32 passed; not applicable: antenna, levels``
+(``runs/r26_release.rst``). Run 25 had signed the same change off at ``762ca83`` on the
+working build; run 26's figures equal its figures in every digit.
+Release 1.1's base inputs are those of ``62876ea``, so the base check of run 26 also
+shows release 1.1 building from the files of its commit to its sum.
 
 The change
 ~~~~~~~~~~
@@ -71,7 +79,7 @@ The change's nets are routed on M1 to M5 with vias V1 to V4, so those masks chan
 M6 to M9, V5 to V8 and every base layer (wells, diffusion, poly, the cells' own layers,
 fill) are release 1.1's, as ``frozen`` holds.
 
-Figures of run 25
+Figures of run 26
 ~~~~~~~~~~~~~~~~~
 
 .. list-table::
@@ -79,7 +87,7 @@ Figures of run 25
 
    * - target
      - limit
-     - run 25 (1.2 change)
+     - run 26 (1.2)
      - run 21 (1.1)
    * - core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty
      - 1.125 GHz

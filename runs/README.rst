@@ -408,11 +408,23 @@ clock pins.
      - 272 / 186
      - 71 / 49
      - 16,770
+   * - 26
+     - release run: clean clone of ``8cb0efe``, ``make signoff``, then ``--release``
+       on the same build (``r26_release.rst``)
+     - sign-off, PASS; ``--release`` PASS
+     - +10.4
+     - 0
+     - +9.3
+     - 0
+     - 0
+     - 272 / 186
+     - 71 / 49
+     - 16,770
 
 Runs 12 to 21 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); the figures of runs 17, 19 and 21 on the sign-off
 SPEF are in their records. The timing of the trial runs is the spare ECO stage's own,
-on its extraction. Runs 23 and 25 report the clock figures of ``make clock-report`` on
+on its extraction. Runs 23, 25 and 26 report the clock figures of ``make clock-report`` on
 the sign-off's SPEF (late arrival with the 5% derate), as the release records do; the
 flow's own logs were not read for them. Run 24's base stages wrote no figure that was
 read; its record gives the base check.
@@ -444,9 +456,9 @@ Records of the runs that decided something:
   ``make signoff`` and ``--release``
 * ``r21_signoff_excerpt.txt``: the sign-off command's output of run 21 and of the
   spare trial
-* ``signoff.csv``: run 25's figures (release 1.2 on the working build), written by
-  ``signoff run signoff/eco/mld.toml --record``; run 21's are in its record and in the
-  history of this file
+* ``signoff.csv``: run 26's figures (the release run of release 1.2), written by
+  ``signoff run signoff/eco/mld.toml --record``; they are byte for byte run 25's, and
+  run 21's are in its record and in the history of this file
 * ``layout.png``: run 21's routed layout with the spare groups marked, made by
   ``make picture``
 * ``r22_saturated_eco.rst``: the release 1.2 change's stage runs, the wrong overflow
@@ -454,8 +466,12 @@ Records of the runs that decided something:
 * ``r23_r25_signoff.rst``, ``r25_signoff_excerpt.txt``: the sign-off runs of the change,
   the base rebuilt from a clean clone, the new paths, the tapped nets and the DRC
   windows
-* ``layout_1.2.png``: run 25's changed layout, spare groups in black and the 22 spare
-  cells of the change in red, made by ``make eco-picture``
+* ``layout_1.2.png``: the changed layout, spare groups in black and the 22 spare
+  cells of the change in red, made by ``make eco-picture`` in run 25 and again, byte
+  for byte, in run 26
+* ``r26_release.rst``, ``r26_signoff_excerpt.txt``: release 1.2 from a clean clone:
+  ``make signoff`` (the base check, the change, the sign-off and the project's checks)
+  and ``--release``
 
 Run 16 was judged by ``signoff run --only slack,electrical,clocks,routing,gatesim`` on
 its final database: slack (36 of 36 items, both modes, SS, TT and FF), electrical and

@@ -10,7 +10,8 @@ The chip carries two instances, one per polarization.
 
 ![changed layout](runs/layout_1.2.png)
 
-Routed layout of release 1.2's change, run 25 (`make eco-picture`): routing layers M2
+Routed layout of release 1.2, run 26 at `8cb0efe` (`make eco-picture` in the release run;
+the same picture, byte for byte, as run 25's): routing layers M2
 (pale blue) to M7 (teal), with the grid's M6 and M7 straps across the block and M8, M9
 and the cells' own layers hidden. Each black square marks one of the 34 spare cell
 groups; the red squares are the 22 spare cells that the change uses, in groups 10 (beside
@@ -23,27 +24,30 @@ the northeast corner. Release 1.1's picture is `runs/layout.png`.
 
 Release 1.1 is commit `62876ea`, and it is **signed off** (`doc/release.rst`, run 21).
 
-Release 1.2 adds `STATUS.SATURATED`, `IRQ_ENABLE[4]` and the identifier 0x4D4C4402
+Release 1.2 is commit `8cb0efe`, and it is **signed off** (`doc/release.rst`, run 26).
+It adds `STATUS.SATURATED`, `IRQ_ENABLE[4]` and the identifier 0x4D4C4402
 (`doc/interface.rst`, Saturation status) by a metal-only change on release 1.1's layout:
 22 spare cells, 22 new nets and four moved data inputs, routed on M5 and below
-(`doc/spec.rst`, Saturation status). At commit `762ca83`, `make signoff` on the working
-build (run 25) checked that the base's final database has release 1.1's MD5 sum, made the
-change, and `signoff run signoff/eco/mld.toml` ended `SIGNOFF PASS mld: 31 passed` in
-both modes, with `frozen` holding the base layers, pins, outline and M6 to M9 and V5 to
-V8 to release 1.1's database; the project's own checks passed on the changed layout, and
-`--release` on the same build ended `SIGNOFF PASS mld: 32 passed`
-(`runs/r23_r25_signoff.rst`). **Release 1.2 is not yet released**: the release run (a
-clean clone of the release commit, `make signoff` once, then `--release` on the change's
-configuration) has not been made. A clean clone of `bac5ca5` rebuilt the base with
-release 1.1's sum (run 24) and was stopped in the change stage. The figures below are run
-25's, from the working build of the commit named; `runs/signoff.csv` holds them.
+(`doc/spec.rst`, Saturation status). In the release run (run 26), a clean clone of
+`8cb0efe` ran `make signoff` once without interruption (178 minutes): it rebuilt release
+1.1's base with its MD5 sum, made the change, and `signoff run signoff/eco/mld.toml`
+ended `SIGNOFF PASS mld: 30 passed` in both modes, with `frozen` holding the base
+layers, pins, outline and M6 to M9 and V5 to V8 to release 1.1's database (its `lock`
+was not applicable there: the sign-off command found no lock to compare in that
+folder); the project's own checks passed on the changed layout. `signoff run
+signoff/eco/mld.toml --release` on the same build, with the lock compared, ended
+`SIGNOFF PASS mld: 32 passed` (`runs/r26_release.rst`). The figures below are run 26's;
+`runs/signoff.csv` holds them, byte for byte the figures of run 25 on the working build.
+The commits after `8cb0efe` add records and documents, and two planted faults to
+`make invariants-fails` (`flow/bench.mk`, `tests/`); `make signoff` runs nothing that
+they change.
 
 The block is flat, so the sign-off command's own timing is the flat timing of the
 block; there is no level above it in this repository.
 
-| target | limit | release 1.2 change, run 25 at `762ca83` | release 1.1, run 21 at `62876ea` |
+| target | limit | release 1.2, run 26 at `8cb0efe` | release 1.1, run 21 at `62876ea` |
 |---|---|---|---|
-| sign-off command, both modes | `SIGNOFF PASS` | PASS, 31 checks with `signoff/eco/mld.toml` (frozen and faults among them), and PASS with `--release` on the same working build (32 checks, record 18 of 18) | PASS, 30 checks, and PASS with `--release` |
+| sign-off command, both modes | `SIGNOFF PASS` | PASS, 30 checks with `signoff/eco/mld.toml` (frozen and faults among them; lock not applicable in that folder), and PASS with `--release` on the same build (32 checks, lock 2 of 2 and record 18 of 18 among them) | PASS, 30 checks, and PASS with `--release` |
 | base layers held to release 1.1 | no cell added, removed, moved or resized; M6 to M9 and V5 to V8 unchanged | frozen 11 of 11: 0 cells added, removed, moved or resized, 62 nets routed again; base sum checked (`make base-check`) | not applicable |
 | bench on RTL and both netlists | all runs pass | 16 of 16 on the changed RTL, 24 of 24 on its two netlists, the `saturation` test among them | 16 of 16, 24 of 24 |
 | sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | 256 |
@@ -113,21 +117,16 @@ macros, the accumulate loop among them) and on their stated power are estimates.
   `signoff/eco/mld.toml` has the locked limits, `[frozen]` against the base's final
   database, goals of no cell added, removed, moved or resized, and faults on the changed
   sources; `make signoff` signs it off after `make base-check` holds the rebuilt base to
-  release 1.1's MD5 sum. Run 25 passed it on the working build.
+  release 1.1's MD5 sum. The release run (run 26) passed it from a clean clone.
 
 ## Open
 
 Nothing that the sign-off command judges is open, so there is no `signoff/pending` list.
 What was not done or rests on estimates:
 
-- Release 1.2's release run has not been made: a clean clone of the release commit,
-  `make signoff` once without interruption, then `signoff run signoff/eco/mld.toml
-  --release`. Run 25 signed the change off on the working build (whose base has release
-  1.1's sum), and run 24 rebuilt the base from a clean clone with that sum; neither is
-  the release run. `doc/release.rst` gives 1.2 as a candidate until it is made.
 - The sign-off's DRC did not read 22 of the 58 nets that the change routed again, the
   nets inside spare group 10 among them: none of its 62 windows covers them
-  (`runs/r23_r25_signoff.rst`). The router left 0 markers there, which is the only check
+  (`runs/r26_release.rst`). The router left 0 markers there, which is the only check
   of that metal.
 - The change's new nets to groups 13 and 20 run 25 to 45 um, and the base paths through
   the tapped nets lost up to 79.3 ps of setup slack (all keep more than 35 ps); the worst
