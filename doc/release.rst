@@ -131,7 +131,8 @@ Figures of run 26
      - 25.9 um
    * - DRC, LVS
      - no class of error beyond a stock block's
-     - drc and lvs pass; 22 of the 58 changed nets lie outside the DRC's windows
+     - drc and lvs pass; 22 of the 58 changed nets, and the reworked stretches of three
+       neighbours, lie outside the DRC's windows
      - pass
 
 The worst path of the block, ``mac_tap[2]`` to ``issue_sum[1][21]``, moved from +11.9 to

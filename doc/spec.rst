@@ -485,7 +485,9 @@ change that uses one leaves it off the chains too.
 database, and fails when a group lacks a cell of the plan, a spare is not fixed or not
 tied, or the reach exceeds 30 um. ``make spare-eco`` makes a change on a copy of the
 final database: it connects the spare inputs that a change file names to existing
-nets, cutting them from their ties, reroutes only the touched nets, and writes a new
+nets, cutting them from their ties, destroys the wires of the touched nets alone and
+routes them again (the detailed router may still rework short stretches of neighbouring
+nets while it repairs its markers: four in release 1.2's change), and writes a new
 final database, netlist and GDS for a sign-off of its own with the base layers frozen.
 The trial change (``eco/spare_trial.tcl``) connects a NAND gate and a flip-flop of
 group 10 to register outputs of ``u_regs``, and the flip-flop's clock to the leaf net

@@ -25,8 +25,9 @@ signoff/eco/mld.toml --release`` then ran on the same build (run 26r, below).
   base stage runs, and the ``Makefile`` changes only in its CI targets and in including
   ``flow/eco.mk``; so release 1.1's base inputs are those of its commit, and they built
   release 1.1's sum here. ``62876ea`` itself was not cloned and built again in this run.
-- The change stage (``eco/saturated.tcl``): 0 router markers, 58 nets routed again (62
-  counted by ``frozen``, with the scan and tie nets), 22 spare cells used; its
+- The change stage (``eco/saturated.tcl``): 0 router markers, 58 nets routed again (22
+  new, 36 tapped, tied or rewired), 22 spare cells used; ``frozen`` counts 62 nets
+  rerouted (below, Nets changed besides the touched ones); its
   ``final.odb`` has the MD5 sum ``c4ff30ecd3d2d7fd040dfdf6cece95c2``, done at 13:37.
 - Views of the change, 13:37 to 13:47: the five committed views in ``views/eco/``
   equalled the built ones byte for byte (``rebuilt`` 5 of 5).
@@ -88,6 +89,47 @@ no window read: ``_039052_``, ``_039263_``, ``_039267_``,
 ``spare_g20_hi``, ``spare_g20_lo``. The sign-off's DRC did not read their metal; the
 router's own markers (0) are the only check there. (``make eco-drc-windows`` prints the
 list in an order that changes from run to run; the list above is sorted.)
+
+Nets changed besides the touched ones
+-------------------------------------
+
+``frozen`` counts 62 nets rerouted where the stage routed 58 again. A comparison of the
+NETS sections of the two DEF files that ``frozen`` wrote (its start and final layouts,
+in ``build/signoff-eco-release/frozen``; a one-off script, not a target) finds the four
+others, none of which the stage touched:
+
+.. list-table::
+   :header-rows: 1
+
+   * - net
+     - change
+     - place (um)
+   * - ``net5330``
+     - 22 segments and vias removed, 20 added, on M2 to M5
+     - 162.6 to 165.5, 90.1 to 90.4, beside group 20
+   * - ``net7851``
+     - 11 removed, 11 added, on M2 to M5
+     - 189.3 to 190.5, 69.0 to 69.4, inside group 10
+   * - ``u_resample.position_rows[7]``
+     - 36 removed, 9 added, on M2 to M4
+     - 162.7 to 173.2, 90.3 to 90.6, beside group 20
+   * - ``_057064_``
+     - one M3 patch added, the rest the same shapes in another order
+     - 183.5, 55.2
+
+The detailed router, repairing its own markers around the new wires, ripped up and
+rerouted short stretches of these neighbours; the stage's "the rest keep their wires"
+does not hold for them. What that leaves unchecked:
+
+- The stage's own layer check reads only the touched nets. These four changed on M5 and
+  below, and ``frozen`` held M6 to M9 and V5 to V8, so no held mask moved.
+- Their timing is in the sign-off's slack check, which passed; ``make eco-taps`` does
+  not list them.
+- ``scripts/drc_windows.py`` takes its nets from the stage's log, so it did not list
+  them. Given the three rerouted nets by hand, it finds that their wire boxes overlap
+  windows 6, 7, 20 and 29, but none of those windows contains the changed stretches
+  above (windows 6 and 20 end at y = 88.9 um, window 29 at 79.0 um, window 7 starts at
+  x = 187.7 um and y = 88.9 um): the sign-off's DRC did not read their new metal either.
 
 Run 26r: ``--release``
 ----------------------

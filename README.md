@@ -48,7 +48,7 @@ block; there is no level above it in this repository.
 | target | limit | release 1.2, run 26 at `8cb0efe` | release 1.1, run 21 at `62876ea` |
 |---|---|---|---|
 | sign-off command, both modes | `SIGNOFF PASS` | PASS, 30 checks with `signoff/eco/mld.toml` (frozen and faults among them; lock not applicable in that folder), and PASS with `--release` on the same build (32 checks, lock 2 of 2 and record 18 of 18 among them) | PASS, 30 checks, and PASS with `--release` |
-| base layers held to release 1.1 | no cell added, removed, moved or resized; M6 to M9 and V5 to V8 unchanged | frozen 11 of 11: 0 cells added, removed, moved or resized, 62 nets routed again; base sum checked (`make base-check`) | not applicable |
+| base layers held to release 1.1 | no cell added, removed, moved or resized; M6 to M9 and V5 to V8 unchanged | frozen 11 of 11: 0 cells added, removed, moved or resized, 62 nets routed again (58 by the change stage, and parts of 4 neighbours by the router); base sum checked (`make base-check`) | not applicable |
 | bench on RTL and both netlists | all runs pass | 16 of 16 on the changed RTL, 24 of 24 on its two netlists, the `saturation` test among them | 16 of 16, 24 of 24 |
 | sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | 256 |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% lines, 99.5% branches; 93.3% and 90.0% caught | checks pass |
@@ -92,7 +92,7 @@ macros, the accumulate loop among them) and on their stated power are estimates.
   placement with a tie cell for each load and 34 fixed groups of spare cells, a
   scripted H-tree clock trunk whose tree stage meets the 60 ps clock slew at every pin,
   global and detailed routing, an ECO stage that repairs what the extraction still
-  shows and routes only the nets it changed (and stops on a leftover router marker, seen
+  shows and destroys only the wires of the nets it changed (and stops on a leftover router marker, seen
   by `make eco-fails`), fill, DEF, netlist, GDS and the hand-off views.
 - Spare cells for metal-only changes (`doc/spec.rst`, Spare cells): `make spares`
   reports them from the final database, and `make spare-eco` makes a change with them
@@ -124,6 +124,13 @@ macros, the accumulate loop among them) and on their stated power are estimates.
 Nothing that the sign-off command judges is open, so there is no `signoff/pending` list.
 What was not done or rests on estimates:
 
+- The detailed router of the change stage also reworked short stretches of three nets
+  that the stage did not touch (`net5330`, `net7851`, `u_resample.position_rows[7]`, on
+  M2 to M5 beside groups 10 and 20) and added an M3 patch to a fourth (`_057064_`), so
+  `frozen` counts 62 nets rerouted against the stage's 58 (`runs/r26_release.rst`, Nets
+  changed besides the touched ones). The stage's layer check, `make eco-taps` and `make
+  eco-drc-windows` read only the touched nets; the sign-off's slack covers the four,
+  `frozen` holds M6 and up, and the sign-off's DRC read none of their new metal.
 - The sign-off's DRC did not read 22 of the 58 nets that the change routed again, the
   nets inside spare group 10 among them: none of its 62 windows covers them
   (`runs/r26_release.rst`). The router left 0 markers there, which is the only check
