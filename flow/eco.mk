@@ -136,12 +136,13 @@ eco-nets-fails: scripts/eco_nets.py $(ECO_CHANGE) | $(LOG_DIR)
 	grep -q 'eco_nets: FAIL high0 = _044940_ does not carry high0' $(LOG_DIR)/eco_nets_wrong.log
 	echo "eco_nets_fails: PASS a change file that names a wrong net fails ($(LOG_DIR)/eco_nets_wrong.log)"
 
-# the sign-off DRC's windows against the wire boxes of the nets that the change routed
+# the sign-off DRC's windows against the wire boxes of the nets that the change routed,
+# and against the changed shapes of nets that the router reworked besides (base DEF)
 .PHONY: eco-drc-windows
 ECO_DRC_DIR ?= $(SIGNOFF_DIR)-eco/drc
 eco-drc-windows: scripts/drc_windows.py
 	$(PYTHON_EXE) scripts/drc_windows.py --drc $(ECO_DRC_DIR) --log $(ECO_DIR)/logs/spare_eco.log \
-	  --def $(ECO_DIR)/final.def
+	  --def $(ECO_DIR)/final.def --base-def $(BUILD_DIR)/final.def
 
 # base paths through the tapped nets, on the base and on the changed layout, at SS for
 # setup and FF for hold in the functional mode: a base path whose slack moves because a

@@ -9,7 +9,7 @@
 SIGNOFF_CHECKS = $(SIGNOFF_DIR)-checks
 SIGNOFF_STEPS = $(SIGNOFF_DIR)-steps
 SIGNOFF_LOGS = $(LOG_DIR)/signoff.log $(foreach step,invariants scan_shift reset_x clock_report loop_slack spares views_check views_read,$(SIGNOFF_STEPS)/$(step).log)
-SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)|^views_read: (PASS|FAIL)|^drc_windows: [0-9]+ windows read
+SIGNOFF_VERDICTS = ^SIGNOFF |^[a-z_]+: (PASS|FAIL)|^loop_slack: SS worst|^views: (PASS|FAIL)|^views_read: (PASS|FAIL)|^drc_windows: [0-9]+ (windows read|nets reworked)
 
 # a step's output goes to the screen and its log, and the log ends with its exit status,
 # so that one failing step does not stop the others. The folder is made on the same line

@@ -125,11 +125,26 @@ does not hold for them. What that leaves unchecked:
   below, and ``frozen`` held M6 to M9 and V5 to V8, so no held mask moved.
 - Their timing is in the sign-off's slack check, which passed; ``make eco-taps`` does
   not list them.
-- ``scripts/drc_windows.py`` takes its nets from the stage's log, so it did not list
-  them. Given the three rerouted nets by hand, it finds that their wire boxes overlap
-  windows 6, 7, 20 and 29, but none of those windows contains the changed stretches
-  above (windows 6 and 20 end at y = 88.9 um, window 29 at 79.0 um, window 7 starts at
-  x = 187.7 um and y = 88.9 um): the sign-off's DRC did not read their new metal either.
+- ``scripts/drc_windows.py`` at ``8cb0efe`` takes its nets from the stage's log, so in
+  run 26 it did not list them. Given the three rerouted nets by hand, it found that
+  their whole wire boxes overlap windows 6, 7, 20 and 29, but none of those windows
+  contains the changed stretches above (windows 6 and 20 end at y = 88.9 um, window 29
+  at 79.0 um, window 7 starts at x = 187.7 um and y = 88.9 um).
+
+After run 26, ``make eco-drc-windows`` also reads the base's DEF, finds every net whose
+wires differ from the base's besides those that the stage routed, and compares the box of
+its changed shapes alone with the windows. On run 26's build it reads::
+
+    drc_windows: _057064_ reworked by the router, changed shapes (183.5 55.2) (183.5 55.2) windows window1
+    drc_windows: net5330 reworked by the router, changed shapes (162.6 89.6) (165.5 91.0) windows none
+    drc_windows: net7851 reworked by the router, changed shapes (189.3 69.0) (190.5 72.7) windows none
+    drc_windows: u_resample.position_rows[7] reworked by the router, changed shapes (162.8 90.1) (173.3 90.6) windows none
+    drc_windows: 4 nets reworked by the router besides the routed ones; 1 have changed shapes that overlap a window; not read by the DRC: net5330 net7851 u_resample.position_rows[7]
+
+The same four nets as the comparison of ``frozen``'s DEF files: the sign-off's DRC read
+the M3 patch of ``_057064_`` (window 1) and none of the new metal of the other three.
+It also prints the routed nets sorted, where the stage's log names them in an order that
+changes from run to run.
 
 Run 26r: ``--release``
 ----------------------

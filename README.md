@@ -38,9 +38,10 @@ folder); the project's own checks passed on the changed layout. `signoff run
 signoff/eco/mld.toml --release` on the same build, with the lock compared, ended
 `SIGNOFF PASS mld: 32 passed` (`runs/r26_release.rst`). The figures below are run 26's;
 `runs/signoff.csv` holds them, byte for byte the figures of run 25 on the working build.
-The commits after `8cb0efe` add records and documents, and two planted faults to
-`make invariants-fails` (`flow/bench.mk`, `tests/`); `make signoff` runs nothing that
-they change.
+The commits after `8cb0efe` add records and documents, two planted faults to `make
+invariants-fails` (`flow/bench.mk`, `tests/`), and the comparison with the base's DEF to
+`make eco-drc-windows`, a report that judges nothing (run on run 26's build); none of
+them changes a stage, the layout or a sign-off configuration.
 
 The block is flat, so the sign-off command's own timing is the flat timing of the
 block; there is no level above it in this repository.
@@ -128,9 +129,11 @@ What was not done or rests on estimates:
   that the stage did not touch (`net5330`, `net7851`, `u_resample.position_rows[7]`, on
   M2 to M5 beside groups 10 and 20) and added an M3 patch to a fourth (`_057064_`), so
   `frozen` counts 62 nets rerouted against the stage's 58 (`runs/r26_release.rst`, Nets
-  changed besides the touched ones). The stage's layer check, `make eco-taps` and `make
-  eco-drc-windows` read only the touched nets; the sign-off's slack covers the four,
-  `frozen` holds M6 and up, and the sign-off's DRC read none of their new metal.
+  changed besides the touched ones). The stage's layer check and `make eco-taps` read
+  only the touched nets; the sign-off's slack covers the four, `frozen` holds M6 and up,
+  and the sign-off's DRC read the patch and none of the three reworked stretches. `make
+  eco-drc-windows` finds such nets by comparing with the base's DEF since run 26 (run on
+  run 26's build after it).
 - The sign-off's DRC did not read 22 of the 58 nets that the change routed again, the
   nets inside spare group 10 among them: none of its 62 windows covers them
   (`runs/r26_release.rst`). The router left 0 markers there, which is the only check
@@ -246,7 +249,7 @@ Verilator, Icarus Verilog, KLayout's Python module, and the ASAP7 platform under
 | `make eco-src eco-synth` | the changed RTL and bench (`eco/rtl.patch`, `eco/bench.patch`) on a copy in `build/mld/eco-src`, and its synthesis for `equiv` |
 | `make eco-final eco-gds eco-views eco-picture` | the release 1.2 change (`eco/saturated.tcl`) on the checked base, into `build/mld/eco`, with its GDS, views and picture; `eco-views-commit` copies the small views to `views/eco/` |
 | `make eco-nets` | proves on the base netlist that each net the change taps by name carries its function; `eco-nets-fails` shows it failing on a wrong net |
-| `make eco-paths eco-taps eco-drc-windows` | worst slack of the change's new paths in both modes at both corners; base paths through the tapped nets before and after; the sign-off DRC's windows against the changed nets |
+| `make eco-paths eco-taps eco-drc-windows` | worst slack of the change's new paths in both modes at both corners; base paths through the tapped nets before and after; the sign-off DRC's windows against the changed nets, and against the stretches of other nets that the router reworked (found against the base's DEF) |
 | `make eco-invariants eco-invariants-fails` | the bound invariants, the new assertions among them, on the changed RTL and bench, and the new assertions firing on planted faults of the changed RTL |
 
 A later full build of the changed design starts from the base: `make signoff` rebuilds
