@@ -219,9 +219,11 @@ are the cases that the change itself raises.
        change's new wires may fall in none of them.
      - check gap, listed
      - None in the design. ``make eco-drc-windows`` compares the windows that the DRC
-       read with the wire boxes of the nets that the change routed; where none covers
-       a net, the README and release notes say that the sign-off's DRC did not read it,
-       and that the router's own markers were the only check there.
+       read with the wire boxes of the nets that the change routed, and with the changed
+       shapes of the nets that the router reworked besides them (found against the
+       base's DEF, since run 26 found four such nets); where none covers a net, the
+       README and release notes say that the sign-off's DRC did not read it, and that
+       the router's own markers were the only check there.
      - ``make eco-drc-windows`` in ``make signoff``, its output in the run's record
    * - R22
      - The changed modules are copied in full and signed off under
