@@ -159,3 +159,12 @@ ones), ``rebuilt`` 5 of 5 against ``views/eco/``, ``record`` 18 of 18 against th
 changed sources and layout, ``frozen`` 11 of 11, ``equiv`` 6 of 6, ``rtl`` 7 of 7
 (694 of 28,479 points on 20,000 random cycles, as in run 25). The clone's working tree
 was clean after both runs (``git status``).
+
+CI
+--
+
+A clean clone of ``fd469ff`` (the record of run 26 and the two new planted APB faults)
+ran ``.ci/run`` with an empty home: it passed in 23 minutes 2 seconds, beside an 8-thread
+build of ``62876ea``. ``make invariants-fails`` caught all eight mutants and all five
+faults of the bench's APB master, the new ``ready_stretched`` and ``address_changed``
+among them.
