@@ -160,6 +160,13 @@ changed sources and layout, ``frozen`` 11 of 11, ``equiv`` 6 of 6, ``rtl`` 7 of 
 (694 of 28,479 points on 20,000 random cycles, as in run 25). The clone's working tree
 was clean after both runs (``git status``).
 
+Release 1.1 from its own commit
+-------------------------------
+
+A clean clone of ``62876ea`` ran ``make final`` (synthesis to the final database, 8
+threads) from 15:37 to 17:29, beside the CI rehearsal below for its first 25 minutes.
+Its ``final.odb`` has the MD5 sum ``73ece4d6bcd8496a4d1c9e0b0dd982d0``, the same sum as release 1.1's committed sum and run 26's base.
+
 CI
 --
 

@@ -30,7 +30,8 @@ It adds `STATUS.SATURATED`, `IRQ_ENABLE[4]` and the identifier 0x4D4C4402
 22 spare cells, 22 new nets and four moved data inputs, routed on M5 and below
 (`doc/spec.rst`, Saturation status). In the release run (run 26), a clean clone of
 `8cb0efe` ran `make signoff` once without interruption (178 minutes): it rebuilt release
-1.1's base with its MD5 sum, made the change, and `signoff run signoff/eco/mld.toml`
+1.1's base with its MD5 sum (a clean clone of `62876ea` itself, built to its final
+database in this session, gave the same sum), made the change, and `signoff run signoff/eco/mld.toml`
 ended `SIGNOFF PASS mld: 30 passed` in both modes, with `frozen` holding the base
 layers, pins, outline and M6 to M9 and V5 to V8 to release 1.1's database (its `lock`
 was not applicable there: the sign-off command found no lock to compare in that
