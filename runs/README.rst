@@ -420,6 +420,18 @@ clock pins.
      - 272 / 186
      - 71 / 49
      - 16,770
+   * - 27
+     - clean clone of ``62876ea`` (release 1.1), ``make final`` (``r26_release.rst``,
+       Release 1.1 from its own commit)
+     - base final database, MD5 equal to release 1.1's
+     - not judged
+     - not judged
+     - not judged
+     - not recorded
+     - not judged
+     - not judged
+     - not judged
+     - not judged
 
 Runs 12 to 21 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); the figures of runs 17, 19 and 21 on the sign-off

@@ -160,8 +160,8 @@ changed sources and layout, ``frozen`` 11 of 11, ``equiv`` 6 of 6, ``rtl`` 7 of 
 (694 of 28,479 points on 20,000 random cycles, as in run 25). The clone's working tree
 was clean after both runs (``git status``).
 
-Release 1.1 from its own commit
--------------------------------
+Release 1.1 from its own commit (run 27)
+----------------------------------------
 
 A clean clone of ``62876ea`` ran ``make final`` (synthesis to the final database, 8
 threads) from 15:37 to 17:29, beside the CI rehearsal below for its first 25 minutes.
