@@ -96,27 +96,20 @@ include flow/checks.mk
 include flow/views.mk
 include flow/signoff.mk
 include flow/bench.mk
-include flow/eco.mk
 
-# continuous integration, in three independent parts side by side: the bench on the base
-# rtl with its bound invariants, the flow through placement with its own checks and the
-# sign-off tool's early constraint checks on the placed database, and the bench, coverage,
-# mutants and bound invariants on the changed rtl of release 1.2, which need no layout
+# continuous integration, in two independent parts side by side: the bench on the rtl
+# with its bound invariants, and the flow through placement with its own checks and the
+# sign-off tool's early constraint checks on the placed database
 SIGNOFF = signoff run signoff/mld.toml
-.PHONY: ci ci-function ci-layout ci-eco
+.PHONY: ci ci-function ci-layout
 ci:
-	$(MAKE) -j 3 ci-function ci-layout ci-eco
+	$(MAKE) -j 2 ci-function ci-layout
 
 ci-function:
 	$(SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-ci -j 4
 	$(MAKE) -j 1 invariants invariants-fails
 
 ci-layout:
-	$(MAKE) -j 1 place report check check-fails base-check-fails
+	$(MAKE) -j 1 place report check check-fails
 	$(MAKE) -j 1 spares spares-fails SPARE_DB=$(BUILD_DIR)/place.odb
 	$(SIGNOFF) --early $(BUILD_DIR)/place.odb --out build/signoff-early -j 4
-
-ci-eco:
-	$(MAKE) -j 1 eco-src
-	$(ECO_SIGNOFF) --only lock,design,bench,coverage,mutants --out build/signoff-eco-ci -j 4
-	$(MAKE) -j 1 eco-invariants eco-invariants-fails

@@ -67,7 +67,7 @@
       "+test=core_reset_stream",
       "+test=core_reset_apb",
       "+test=apb_reset",
-      "+test=framing",
+      "+test=framing,saturation",
       "+test=backpressure",
       "+test=swath_change",
       "+test=step_bounds",

@@ -110,7 +110,10 @@ INVARIANT_MUTANTS ?= \
   skid_from_output:skid_loaded:+test=backpressure \
   user_second_beat:first_beat_meets_empty:+test=backpressure \
   ready_from_request:apb_no_stale_ready:+test=registers \
-  ready_stretched:apb_ready_in_access:+test=registers
+  ready_stretched:apb_ready_in_access:+test=registers \
+  clear_wins_saturated:saturated_set_wins:+test=framing,saturation \
+  saturated_after_done:saturated_before_done:+test=workload \
+  input_unqualified:saturation_in_swath:+test=framing,saturation
 
 # Each fault of the bench's own APB master breaks one rule once, on the rtl as it is,
 # in a workload run. Only this target compiles the file that makes them.

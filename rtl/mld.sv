@@ -108,6 +108,7 @@ module mld (
   logic                beat_user;
   logic                beat_taken;
   logic                ground_done;
+  logic                saturation;
   logic                out_idle;
 
   // resets
@@ -177,7 +178,8 @@ module mld (
     .frame_error      (frame_error),
     .bins_done        (bins_done),
     .ground_done      (ground_done),
-    .out_idle         (out_idle)
+    .out_idle         (out_idle),
+    .saturation       (saturation)
   );
 
   // front end
@@ -340,7 +342,8 @@ module mld (
     .beat_user        (beat_user),
     .beat_taken       (beat_taken),
     .line_limit       (line_limit),
-    .ground_done      (ground_done)
+    .ground_done      (ground_done),
+    .saturation       (saturation)
   );
 
   mld_stream_out u_stream_out (

@@ -33,10 +33,11 @@ module mld_regs (
   input  logic          frame_error,
   input  logic [12:0]   bins_done,
   input  logic          ground_done,
-  input  logic          out_idle
+  input  logic          out_idle,
+  input  logic          saturation
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4d4c4401;
+  localparam logic [31:0] IDENTIFIER = 32'h4d4c4402;
 
   typedef enum logic [2:0] {
     IDLE,
@@ -88,7 +89,9 @@ module mld_regs (
   logic status_done;
   logic status_refused;
   logic status_frame_error;
-  logic [3:0] status;
+  logic status_saturated;
+  logic irq_enable_saturated;
+  logic [4:0] status;
   logic finished;
 
   logic [43:0] check_addend;
@@ -192,15 +195,15 @@ module mld_regs (
   assign start_requested = granted_write && hit_ctrl && access_wdata[0];
 
   // read data
-  assign status = {status_frame_error, status_refused, status_done, busy};
+  assign status = {status_saturated, status_frame_error, status_refused, status_done, busy};
 
   always_comb begin
     read_value = '0;
     if (hit_low) begin
       case (access_addr[5:2])
         4'h0: read_value = IDENTIFIER;
-        4'h2: read_value[3:0] = status;
-        4'h3: read_value[3:1] = irq_enable;
+        4'h2: read_value[4:0] = status;
+        4'h3: read_value[4:1] = {irq_enable_saturated, irq_enable};
         4'h4: read_value[11:0] = cfg_range_lines;
         4'h5: read_value[11:0] = cfg_ground_lines;
         4'h6: read_value[3:0] = cfg_shift;
@@ -303,11 +306,13 @@ module mld_regs (
       status_done <= 1'b0;
       status_refused <= 1'b0;
       status_frame_error <= 1'b0;
+      status_saturated <= 1'b0;
+      irq_enable_saturated <= 1'b0;
       irq_level <= 1'b0;
     end
     else begin
       swath_start <= deciding && !start_fail;
-      irq_level <= |(status[3:1] & irq_enable);
+      irq_level <= |(status[4:1] & {irq_enable_saturated, irq_enable});
       if (deciding && !start_fail) begin
         busy <= 1'b1;
       end
@@ -333,6 +338,17 @@ module mld_regs (
       end
       else if (status_write_q && access_wdata[3]) begin
         status_frame_error <= 1'b0;
+      end
+      if (saturation) begin
+        status_saturated <= 1'b1;
+      end
+      else if (status_write_q && access_wdata[4]) begin
+        status_saturated <= 1'b0;
+      end
+
+      // the enable of SATURATED runs on the free clock, beside the bit that it enables
+      if (config_select_q[3]) begin
+        irq_enable_saturated <= access_wdata[4];
       end
     end
   end

@@ -36,7 +36,8 @@ module mld_resample #(
   input  logic          beat_taken,
 
   output logic [12:0]   line_limit,
-  output logic          ground_done
+  output logic          ground_done,
+  output logic          saturation
 );
 
   localparam int GROUPS = 4 / LANES;
@@ -119,6 +120,8 @@ module mld_resample #(
   logic         convert_group;
   logic         product_group;
   logic         total_valid;
+  logic [LANES-1:0] lane_input_saturated;
+  logic [LANES-1:0] lane_output_clamped;
   logic         total_group;
   logic [3:1]   total_flags;
 
@@ -429,7 +432,9 @@ module mld_resample #(
       .issue_first       (issue_first),
       .issue_sum         (issue_sum[lane]),
       .issue_coefficient (issue_coefficient),
-      .pixel             (pixel[lane])
+      .pixel             (pixel[lane]),
+      .input_saturated   (lane_input_saturated[lane]),
+      .output_clamped    (lane_output_clamped[lane])
     );
   end
 
@@ -494,6 +499,11 @@ module mld_resample #(
 
   // the registers of the previous swath are held while the clock is gated
   assign ground_done = ground_done_register && !swath_start;
+
+  // saturation events: a tap issued to a lane that saturates at the lane's input, or a
+  // pixel taken from a lane whose output clamp acts. The register block takes them on the
+  // free clock at the end of the cycle in which the tap is issued or the pixel taken.
+  assign saturation = (issue_valid && (|lane_input_saturated)) || (total_valid && (|lane_output_clamped));
 
   // window release toward the line buffer
   assign line_open = fetch_active && !(fetch_idle && (fetch_column == 4'd15));

@@ -12,7 +12,9 @@ module mld_resample_lane #(
   input  logic [31:0] issue_sum,
   input  logic [15:0] issue_coefficient,
 
-  output logic [15:0] pixel
+  output logic [15:0] pixel,
+  output logic        input_saturated,
+  output logic        output_clamped
 );
 
   // minus the sign weight 2^(2i+25) of every row, modulo 2^43
@@ -84,6 +86,9 @@ module mld_resample_lane #(
 
   assign overflow = (|shifted[32:25]) || (ones[23] && round_up);
   assign value = overflow ? 24'hffffff : shifted[24:1] ^ ({ones[22:0], 1'b1} & {24{round_up}});
+
+  // the tap's look sum saturates at the lane's input, qualified by the issue outside the lane
+  assign input_saturated = overflow;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -188,6 +193,9 @@ module mld_resample_lane #(
   // pixel, round half to even and clamp to 16 bits
   assign quotient = total[42:22];
   assign pixel_round_up = total[21] && ((|total[20:0]) || quotient[0]);
+
+  // the output clamp takes the pixel: a negative sum, or a rounded value above 65535
+  assign output_clamped = quotient[20] || (|quotient[19:16]) || ((&quotient[15:0]) && pixel_round_up);
 
   always_comb begin
     if (quotient[20]) begin

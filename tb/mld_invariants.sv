@@ -1,14 +1,57 @@
 module mld_regs_invariants (
   input logic        clk,
+  input logic        rst_n,
   input logic        coef_read,
   input logic [11:2] access_addr,
-  input logic        access_write
+  input logic        access_write,
+  input logic [31:0] access_wdata,
+  input logic        status_write_q,
+  input logic        busy,
+  input logic        status_done,
+  input logic        saturation,
+  input logic        status_saturated
 );
+
+  logic saturation_unseen;
+  logic clear_met_set = 1'b0;
 
   // the coefficient macro is read for the register port on a coefficient read only
   coefficient_port_read: assert property (@(posedge clk)
     coef_read |-> access_addr[11:10] == 2'b10 && !access_write)
     else $error("coefficient macro read for an access to %h (write %0d)", {access_addr, 2'b00}, access_write);
+
+  // saturation events of the swath not yet seen in STATUS
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturation_unseen <= 1'b0;
+    end
+    else if (saturation) begin
+      saturation_unseen <= 1'b1;
+    end
+    else if (status_saturated) begin
+      saturation_unseen <= 1'b0;
+    end
+  end
+
+  saturated_set_wins: assert property (@(posedge clk) disable iff (!rst_n)
+    saturation && status_write_q && access_wdata[4] |=> status_saturated)
+    else $error("a clear of SATURATED won over a saturation event in its cycle");
+
+  saturated_before_done: assert property (@(posedge clk) disable iff (!rst_n)
+    status_done && !$past(status_done) |-> status_saturated || !saturation_unseen)
+    else $error("DONE set before SATURATED showed a saturation event of the swath");
+
+  // nothing is issued or taken outside a swath, the cycles after a core reset included
+  saturation_in_swath: assert property (@(posedge clk) disable iff (!rst_n)
+    saturation |-> busy)
+    else $error("saturation event while no swath runs");
+
+  always_ff @(posedge clk) begin
+    if (rst_n && saturation && status_write_q && access_wdata[4] && !clear_met_set) begin
+      clear_met_set <= 1'b1;
+      $display("saturation: a clear of SATURATED met a saturation event at %0t", $time);
+    end
+  end
 
 endmodule
 
@@ -74,10 +117,17 @@ endmodule
 // Bound by module name, so they act on the RTL and find nothing to bind to in
 // a flattened netlist.
 bind mld_regs mld_regs_invariants u_invariants (
-  .clk          (clk),
-  .coef_read    (coef_read),
-  .access_addr  (access_addr),
-  .access_write (access_write)
+  .clk              (clk),
+  .rst_n            (rst_n),
+  .coef_read        (coef_read),
+  .access_addr      (access_addr),
+  .access_write     (access_write),
+  .access_wdata     (access_wdata),
+  .status_write_q   (status_write_q),
+  .busy             (busy),
+  .status_done      (status_done),
+  .saturation       (saturation),
+  .status_saturated (status_saturated)
 );
 
 bind mld_stream_out mld_stream_out_invariants u_invariants (

@@ -7,7 +7,7 @@ package mld_model_pkg;
   localparam int line_beats = 16;
   localparam int phases = 64;
   localparam int taps = 8;
-  localparam bit [31:0] identifier = 32'h4D4C4401;
+  localparam bit [31:0] identifier = 32'h4D4C4402;
 
   // register map
   localparam bit [11:0] address_id = 12'h000;
@@ -28,6 +28,8 @@ package mld_model_pkg;
   localparam bit [31:0] status_done = 32'h2;
   localparam bit [31:0] status_refused = 32'h4;
   localparam bit [31:0] status_frame_error = 32'h8;
+  localparam bit [31:0] status_saturated = 32'h10;
+  localparam bit [31:0] irq_enable_bits = 32'h1E;
 
   // rounding and saturation
   function automatic longint rhe(longint value, int shift);
@@ -207,6 +209,11 @@ package mld_model_pkg;
     int saturated_early;
     int lane_ties;
     int unknown_coefficients;
+    int input_saturations;
+    int low_clamps;
+    int high_clamps;
+    int saturation_lanes[4];
+    longint filter_sum[];
     longint stage_peak[6];
     int stage_saturated[6];
     longint twiddle_lowest[6];
@@ -349,9 +356,23 @@ package mld_model_pkg;
           if (tap_line >= 0 && tap_line < range_lines) begin
             if (!coefficient_known[2 * phase + t / 4])
               unknown_coefficients++;
-            value = usat(rhe(look_sum[tap_line * pixels + a], shift), 24);
+            value = rhe(look_sum[tap_line * pixels + a], shift);
+            if (value > 16777215) begin
+              input_saturations++;
+              saturation_lanes[a % 4]++;
+            end
+            value = usat(value, 24);
             total = total + value * tap_coefficient(phase, t);
           end
+        end
+        filter_sum[n * pixels + a] = total;
+        if (total < 0) begin
+          low_clamps++;
+          saturation_lanes[a % 4]++;
+        end
+        else if (rhe(total, 22) > 65535) begin
+          high_clamps++;
+          saturation_lanes[a % 4]++;
         end
         pixel[a] = usat(rhe(total, 22), 16);
       end
@@ -363,6 +384,12 @@ package mld_model_pkg;
       power = new[range_lines * looks * pixels];
       look_sum = new[range_lines * pixels];
       beat_data = new[ground_lines * line_beats];
+      filter_sum = new[ground_lines * pixels];
+      input_saturations = 0;
+      low_clamps = 0;
+      high_clamps = 0;
+      foreach (saturation_lanes[i])
+        saturation_lanes[i] = 0;
       saturated_sums = 0;
       saturated_early = 0;
       lane_ties = 0;
@@ -399,6 +426,11 @@ package mld_model_pkg;
         p = p + s;
         s = s + step_change;
       end
+    endfunction
+
+    // STATUS.SATURATED at the end of the swath
+    function bit saturated();
+      return input_saturations + low_clamps + high_clamps != 0;
     endfunction
 
     function void detect(int a, int r, int l);
