@@ -64,13 +64,13 @@
     "plusargs": [
       "+test=workload",
       "+test=loop",
-      "+test=core_reset_stream",
-      "+test=core_reset_apb",
+      "+test=core_reset_stream,short_reset",
+      "+test=core_reset_apb,coef_reset,start_reset",
       "+test=apb_reset",
       "+test=framing,saturation",
       "+test=backpressure",
       "+test=swath_change",
-      "+test=step_bounds",
+      "+test=step_bounds,position_wrap",
       "+test=paced",
       "+test=registers,reset_mid_line,twiddle_saturation,swath_handover",
       "+test=random +seed=3"

@@ -17,6 +17,8 @@ package mld_bench_pkg;
 
   typedef enum int {write_position, write_window, read_window, read_position, write_start} access_kind;
 
+  typedef enum int {coefficient_high_write, coefficient_low_read, coefficient_high_read} coefficient_access;
+
   // one APB transfer with its expected answer; data is the expected read data of a read
   typedef struct {
     bit write;
@@ -76,6 +78,11 @@ package mld_bench_pkg;
     bit [63:0] coefficient_shadow[2 * phases];
     bit coefficient_shadow_known[2 * phases];
     bit [63:0] kernel_table[2 * phases];
+    bit [31:0] coefficient_held;
+    bit quiet_watch;
+    longint quiet_start;
+    longint quiet_ready_cycle;
+    longint quiet_valid_cycle;
     int apb_wait_least;
     int apb_wait_most;
 
@@ -115,6 +122,7 @@ package mld_bench_pkg;
       apb_wait_least = 1 << 30;
       apb_wait_most = 0;
       irq_enable_shadow = 0;
+      quiet_watch = 1'b0;
       foreach (window_shadow_known[i])
         window_shadow_known[i] = 1'b0;
       foreach (coefficient_shadow_known[w])
@@ -1295,6 +1303,13 @@ package mld_bench_pkg;
       write_register(address_status, status_refused);
       sw = new_swath(12, 4095, 2, 32'h00300000, 32'h0, 32'h00800000, 32'hC0804000);
       configure(sw);
+      start_swath(sw, 1'b0);
+      expect_register(address_status, status_refused);
+      write_register(address_status, status_refused);
+
+      // 4095 lines whose last position lies just below 2^31
+      sw = new_swath(12, 4095, 2, 32'h00300000, 32'h0, 32'h000000FF, 32'hC0804000);
+      configure(sw);
       write_register(address_control, 32'h1);
       expect_register(address_status, status_busy);
       core_reset(3);
@@ -2281,6 +2296,420 @@ package mld_bench_pkg;
       expect_register(address_status, 32'h0);
     endtask
 
+    // first cycle of s_axis_tready or m_axis_tvalid after a reset
+    task watch_quiet();
+      quiet_ready_cycle = -1;
+      quiet_valid_cycle = -1;
+      quiet_start = cycle;
+      quiet_watch = 1'b1;
+      fork
+        while (quiet_watch) begin
+          @(posedge bus.clk);
+          if (quiet_watch && seen_s_ready && quiet_ready_cycle < 0)
+            quiet_ready_cycle = cycle;
+          if (quiet_watch && seen_m_valid && quiet_valid_cycle < 0)
+            quiet_valid_cycle = cycle;
+        end
+      join_none
+    endtask
+
+    function void check_quiet(string what);
+      quiet_watch = 1'b0;
+      if (quiet_ready_cycle >= 0)
+        fail($sformatf("%s: s_axis_tready high %0d cycles after the reset, with no swath started", what, quiet_ready_cycle - quiet_start));
+      if (quiet_valid_cycle >= 0)
+        fail($sformatf("%s: m_axis_tvalid high %0d cycles after the reset, with no swath started", what, quiet_valid_cycle - quiet_start));
+    endfunction
+
+    // rst_n is sampled low at edges delay to delay + length - 1, edge 1 being the first
+    // clk edge after the pclk edge that raises the request
+    task access_with_reset(input bit write, input logic [11:0] address, input logic [31:0] data, input int delay,
+                           input int length, output logic [31:0] read_data, output bit error);
+      wait_pclk(1);
+      apb_setup_seen = 1'b0;
+      fork
+        apb_access(write, address, data, read_data, error);
+        begin
+          while (!apb_setup_seen)
+            @(posedge bus.clk);
+          @(posedge bus.pclk);
+          @(posedge bus.clk);
+          repeat (delay - 1) @(posedge bus.clk);
+          @(negedge bus.clk);
+          bus.rst_n = 1'b0;
+          repeat (length) @(negedge bus.clk);
+          bus.rst_n = 1'b1;
+          watch_quiet();
+        end
+      join
+      irq_enable_shadow = 0;
+      watch_done = 1'b0;
+    endtask
+
+    function string reset_edges(int delay, int length);
+      if (length == 1)
+        return $sformatf("rst_n sampled low at edge %0d", delay);
+      return $sformatf("rst_n sampled low at edges %0d to %0d", delay, delay + length - 1);
+    endfunction
+
+    // the one edge that every reset answered with pslverr covers and every other misses, or -1
+    function int sampling_edge(int delays[$], int lengths[$], bit errors[$]);
+      bit consistent;
+      for (int candidate = 1; candidate <= 40; candidate++) begin
+        consistent = 1'b1;
+        foreach (delays[i])
+          if (errors[i] != (delays[i] <= candidate && candidate < delays[i] + lengths[i]))
+            consistent = 1'b0;
+        if (consistent)
+          return candidate;
+      end
+      return -1;
+    endfunction
+
+    function string error_pattern(int delays[$], int lengths[$], bit errors[$], int length);
+      string pattern;
+      pattern = "";
+      foreach (delays[i])
+        if (lengths[i] == length)
+          pattern = {pattern, $sformatf(" %0d:%0d", delays[i], errors[i])};
+      return pattern;
+    endfunction
+
+    // A write made after the reset ends takes its lower half from the held register,
+    // whose value across a reset is not specified, so the caller judges that half once
+    // the sampling edge is known.
+    task coefficient_trial(input coefficient_access kind, input int delay, input int length, input int number,
+                           output bit error, output string held_mismatch);
+      int word;
+      logic [11:0] address;
+      logic [31:0] value;
+      logic [31:0] read_data;
+      logic [31:0] expected_data;
+      logic [63:0] old_word;
+      logic [63:0] expected;
+      logic [63:0] after;
+      string what;
+      word = (number * 37 + 5) % (2 * phases);
+      old_word = coefficient_shadow[word];
+      value = (32'(number) * 32'h9E3779B1) ^ 32'h5A5A0F0F;
+      address = address_coefficient + 12'(8 * word + ((kind == coefficient_low_read) ? 0 : 4));
+      what = $sformatf("coef_reset trial %0d, %s of word %0d with %s after the request", number, kind.name(), word,
+                       reset_edges(delay, length));
+      held_mismatch = "";
+      if (kind == coefficient_high_write) begin
+        write_register(address_coefficient + 12'(8 * word), ~value);
+        coefficient_held = ~value;
+        access_with_reset(1'b1, address, value, delay, length, read_data, error);
+        expected = error ? old_word : {value, coefficient_held};
+      end
+      else begin
+        access_with_reset(1'b0, address, 32'h0, delay, length, read_data, error);
+        expected = old_word;
+        expected_data = error ? 32'h0 : (address[2] ? old_word[63:32] : old_word[31:0]);
+        if (read_data !== expected_data)
+          fail($sformatf("%s: pslverr %0d, read returned %h, expected %h", what, error, read_data, expected_data));
+      end
+      read_register(address_coefficient + 12'(8 * word), after[31:0]);
+      read_register(address_coefficient + 12'(8 * word + 4), after[63:32]);
+      quiet_watch = 1'b0;
+      if (kind == coefficient_high_write && !error && after[63:32] === value && after[31:0] !== coefficient_held)
+        held_mismatch = $sformatf("%s: word reads %h, expected %h", what, after, expected);
+      else if (after !== expected)
+        fail($sformatf("%s: pslverr %0d, word reads %h afterwards, expected %h (before the access %h)", what, error, after,
+                       expected, old_word));
+      coefficient_shadow[word] = after;
+    endtask
+
+    task run_coef_reset();
+      apb_transfer burst[$];
+      int delays[$];
+      int lengths[$];
+      bit errors[$];
+      string held_mismatches[$];
+      int held_reset_ends[$];
+      string held_mismatch;
+      bit error;
+      int number;
+      int edge_sampled;
+      common_setup();
+
+      // every word written, and read back after the trials
+      for (int w = 0; w < 2 * phases; w++) begin
+        coefficient_shadow[w] = {32'(w * 2246822519 + 3), 32'(w * 3266489917 + 11)};
+        coefficient_shadow_known[w] = 1'b1;
+        burst.push_back(transfer(1'b1, address_coefficient + 12'(8 * w), coefficient_shadow[w][31:0]));
+        burst.push_back(transfer(1'b1, address_coefficient + 12'(8 * w + 4), coefficient_shadow[w][63:32]));
+      end
+      coefficient_held = coefficient_shadow[2 * phases - 1][31:0];
+      apb_burst(burst, "coef_reset, words written");
+
+      // resets of 1 to 3 cycles from before the decode to after the macro access
+      number = 0;
+      for (int delay = 1; delay <= 9; delay++)
+        for (int length = 1; length <= 3; length++)
+          for (int kind = 0; kind < 3; kind++) begin
+            coefficient_trial(coefficient_access'(kind), delay, length, number, error, held_mismatch);
+            delays.push_back(delay);
+            lengths.push_back(length);
+            errors.push_back(error);
+            if (held_mismatch != "") begin
+              held_mismatches.push_back(held_mismatch);
+              held_reset_ends.push_back(delay + length - 1);
+            end
+            number++;
+          end
+
+      // one sampling edge, and the held half of every write sampled before the reset
+      edge_sampled = sampling_edge(delays, lengths, errors);
+      if (edge_sampled < 0)
+        for (int length = 1; length <= 3; length++)
+          fail($sformatf("coef_reset: pslverr follows no single sampling edge, resets of %0d cycles (delay:pslverr)%s", length,
+                         error_pattern(delays, lengths, errors, length)));
+      else if (edge_sampled > 6)
+        fail($sformatf("coef_reset: requests sampled at edge %0d, too late for the trials to follow the decode", edge_sampled));
+      foreach (held_mismatches[i])
+        if (held_reset_ends[i] >= edge_sampled)
+          fail(held_mismatches[i]);
+      $display("coef_reset: %0d trials, requests sampled in reset when rst_n is sampled low at edge %0d after the request", number,
+               edge_sampled);
+
+      // no other word changed
+      burst.delete();
+      for (int w = 0; w < 2 * phases; w++) begin
+        burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * w), coefficient_shadow[w][31:0]));
+        burst.push_back(transfer(1'b0, address_coefficient + 12'(8 * w + 4), coefficient_shadow[w][63:32]));
+      end
+      apb_burst(burst, "coef_reset, every word after the trials");
+      set_irq_enable(status_done);
+    endtask
+
+    // START met by a core reset after its sampling
+    task start_reset_trial(swath sw, input string name, input int delay, input int length, input int number);
+      apb_transfer burst[$];
+      logic [31:0] status;
+      logic [31:0] read_data;
+      bit error;
+      string what;
+      what = $sformatf("start_reset trial %0d, %s, %s after the START request", number, name, reset_edges(delay, length));
+      burst.push_back(transfer(1'b1, address_range_lines, sw.range_lines));
+      burst.push_back(transfer(1'b1, address_ground_lines, sw.ground_lines));
+      burst.push_back(transfer(1'b1, address_shift, sw.shift));
+      burst.push_back(transfer(1'b1, address_step, sw.step));
+      burst.push_back(transfer(1'b1, address_step_change, sw.step_change));
+      apb_burst(burst, {what, ", settings"});
+      access_with_reset(1'b1, address_control, 32'h1, delay, length, read_data, error);
+      if (error)
+        fail($sformatf("%s: answered with pslverr, though sampled before the reset", what));
+      read_register(address_status, status);
+      if (status !== 32'h0)
+        fail($sformatf("%s: STATUS %h after the reset, expected 0", what, status));
+      burst.delete();
+      burst.push_back(transfer(1'b0, address_range_lines, 128));
+      burst.push_back(transfer(1'b0, address_ground_lines, 128));
+      burst.push_back(transfer(1'b0, address_shift, 0));
+      burst.push_back(transfer(1'b0, address_position, 0));
+      burst.push_back(transfer(1'b0, address_step, 32'h00100000));
+      burst.push_back(transfer(1'b0, address_step_change, 0));
+      burst.push_back(transfer(1'b0, address_offsets, 32'hC0804000));
+      burst.push_back(transfer(1'b0, address_irq_enable, 0));
+      apb_burst(burst, {what, ", settings after the reset"});
+      check_quiet(what);
+      if (status[0])
+        core_reset(2);
+    endtask
+
+    // a first step of -1 bin, a final step below 0, and a check that passes
+    function swath start_reset_swath(int index);
+      case (index)
+        0: return new_swath(7, 2047, 9, 32'h0, 32'hFFF00000, 32'h0, 32'hC0804000);
+        1: return new_swath(7, 2047, 9, 32'h0, 32'h00100000, 32'hFFFFF000, 32'hC0804000);
+        default: return new_swath(7, 2047, 9, 32'h0, 32'h00100000, 32'h0, 32'hC0804000);
+      endcase
+    endfunction
+
+    function string start_reset_name(int index);
+      case (index)
+        0: return "S0 of -1 bin";
+        1: return "final step below 0";
+        default: return "check passing";
+      endcase
+    endfunction
+
+    task run_start_reset();
+      swath sw;
+      int delays[$];
+      int lengths[$];
+      bit errors[$];
+      logic [31:0] read_data;
+      bit error;
+      int edge_sampled;
+      int number;
+      common_setup();
+
+      // the sampling edge, from P0 writes met by one-cycle resets
+      for (int delay = 1; delay <= 6; delay++) begin
+        access_with_reset(1'b1, address_position, 32'h00123000, delay, 1, read_data, error);
+        quiet_watch = 1'b0;
+        delays.push_back(delay);
+        lengths.push_back(1);
+        errors.push_back(error);
+      end
+      edge_sampled = sampling_edge(delays, lengths, errors);
+      if (edge_sampled < 0) begin
+        fail($sformatf("start_reset: pslverr follows no single sampling edge (delay:pslverr)%s", error_pattern(delays, lengths, errors, 1)));
+        edge_sampled = 2;
+      end
+      write_register(address_position, 0);
+
+      for (int i = 0; i < 3; i++) begin
+        sw = start_reset_swath(i);
+        if (sw.refused() != (i < 2))
+          fail($sformatf("start_reset: the model %s the swath with %s", sw.refused() ? "refuses" : "accepts", start_reset_name(i)));
+      end
+
+      // resets from the edge after the sampling until well past the decision
+      number = 0;
+      for (int delay = edge_sampled + 1; delay <= edge_sampled + 36; delay++)
+        for (int length = 1; length <= 4; length++)
+          if (length == 1 || delay % 4 == 0)
+            for (int i = 0; i < 3; i++) begin
+              start_reset_trial(start_reset_swath(i), start_reset_name(i), delay, length, number);
+              number++;
+            end
+      $display("start_reset: %0d trials, START sampled at edge %0d after the request", number, edge_sampled);
+
+      // a fresh START on the kept tables
+      set_irq_enable(status_done);
+      sw = new_swath(7, 9, 9, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
+      fill_random(sw, 20000);
+      prepare(sw);
+      start_swath(sw);
+      finish_swath(sw);
+    endtask
+
+    task expect_start_refused(swath sw, input string name);
+      logic [31:0] status;
+      if (!sw.refused())
+        fail($sformatf("position_wrap, %s: the model accepts the swath", name));
+      configure(sw);
+      write_register(address_control, 32'h1);
+      read_register(address_status, status);
+      if (status !== status_refused)
+        fail($sformatf("position_wrap, %s: START expected to be refused, STATUS %h", name, status));
+      if (status[0]) begin
+        core_reset(2);
+        irq_enable_shadow = 0;
+        watch_done = 1'b0;
+        set_irq_enable(status_done);
+      end
+      else if (status[2]) begin
+        write_register(address_status, status_refused);
+      end
+      $display("position_wrap: %s, STATUS %h after START", name, status);
+    endtask
+
+    task expect_start_accepted(swath sw, input string name);
+      if (sw.refused())
+        fail($sformatf("position_wrap, %s: the model refuses the swath", name));
+      fill_random(sw, 20000);
+      prepare(sw);
+      start_swath(sw);
+      finish_swath(sw);
+      $display("position_wrap: %s, accepted and checked", name);
+    endtask
+
+    task run_position_wrap();
+      common_setup();
+
+      // the position reaches 2^31 at ground line 2, which would take k back to -2048
+      expect_start_refused(new_swath(128, 9, 3, 32'h0, 32'h40000000, 32'h0, 32'hC0804000), "step of 1024 bins over 9 lines");
+
+      // the step passes 2^31 - 1 at ground line 2 and wraps back to 1 bin at line 4
+      expect_start_refused(new_swath(12, 5, 3, 32'h00300000, 32'h00100000, 32'h40000000, 32'hC0804000), "step wrapping to 1 bin");
+
+      // last position exactly 2^31 - 1, then one above
+      expect_start_accepted(new_swath(12, 3, 3, 32'h00300001, 32'h3FE7FFFF, 32'h0, 32'hC0804000), "last position 2^31 - 1");
+      expect_start_refused(new_swath(12, 3, 3, 32'h00300002, 32'h3FE7FFFF, 32'h0, 32'hC0804000), "last position 2^31");
+
+      // last step exactly 2^31 - 1, then one above
+      expect_start_accepted(new_swath(12, 2, 3, 32'h00300000, 32'h00100000, 32'h7FEFFFFF, 32'hC0804000), "last step 2^31 - 1");
+      expect_start_refused(new_swath(12, 2, 3, 32'h00300000, 32'h00100000, 32'h7FF00000, 32'hC0804000), "last step 2^31");
+
+      // a falling step, whose term (G - 1) S0 passes 32 bits, to a last position at the limit
+      expect_start_accepted(new_swath(12, 4, 3, 32'hBFFFFFFF, 32'h60000000, 32'hE0000000, 32'hC0804000), "falling step to 2^31 - 1");
+      expect_start_refused(new_swath(12, 4, 3, 32'hC0000000, 32'h60000000, 32'hE0000000, 32'hC0804000), "falling step to 2^31");
+    endtask
+
+    // At the start of a run this is a power-up: rst_n is high from time 0, presetn is
+    // applied first, and then rst_n is low for one cycle.
+    task short_power_up();
+      swath sw;
+      bit power_up;
+      power_up = cycle == 0;
+      ready_stall_until = 64'd1 << 40;
+      if (power_up)
+        bus.rst_n = 1'b1;
+      @(negedge bus.pclk);
+      bus.presetn = 1'b0;
+      repeat (4) @(negedge bus.pclk);
+      bus.presetn = 1'b1;
+      repeat (2) @(negedge bus.pclk);
+      @(negedge bus.clk);
+      bus.rst_n = 1'b0;
+      @(negedge bus.clk);
+      bus.rst_n = 1'b1;
+      if (power_up)
+        $display("short_reset: power-up with presetn first, rst_n low for the one edge of cycle %0d", cycle);
+      else
+        $display("short_reset: presetn, then rst_n low for the one edge of cycle %0d", cycle);
+      @(negedge bus.clk);
+      ready_stall_until = 0;
+      irq_enable_shadow = 0;
+      watch_done = 1'b0;
+      expect_register(address_id, identifier);
+      expect_register(address_status, 32'h0);
+      expect_register(address_range_lines, 128);
+      expect_register(address_irq_enable, 0);
+      set_irq_enable(status_done);
+      load_taylor(1.0);
+      set_kernel(1.0, 1.0);
+      sw = new_swath(20, 20, 3, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
+      fill_random(sw, 20000);
+      prepare(sw);
+      start_swath(sw);
+      finish_swath(sw);
+    endtask
+
+    task run_short_reset();
+      swath sw;
+      short_power_up();
+
+      // one-cycle resets from input beat 700, 67 beats apart to meet each look and each cycle of a word
+      for (int offset = 0; offset < 8 * 67; offset += 67) begin
+        sw = new_swath(20, 20, 3, 32'h00300000, 32'h00100000, 32'h0, 32'hC0804000);
+        fill_random(sw, 20000);
+        prepare(sw);
+        start_swath(sw);
+        wait_input(700 + offset);
+        @(negedge bus.clk);
+        bus.rst_n = 1'b0;
+        @(negedge bus.clk);
+        bus.rst_n = 1'b1;
+        irq_enable_shadow = 0;
+        watch_done = 1'b0;
+        expect_register(address_status, 32'h0);
+        expect_register(address_range_lines, 128);
+        set_irq_enable(status_done);
+      end
+
+      sw = new_swath(20, 20, 4, 32'h00348000, 32'h000F0000, 32'h00000800, 32'h10305070);
+      fill_random(sw, 25000);
+      prepare(sw);
+      start_swath(sw);
+      finish_swath(sw);
+      $display("short_reset: eight one-cycle resets during input, then a full swath");
+    endtask
+
     task run_part(input string name);
       case (name)
         "workload": run_workload();
@@ -2299,6 +2728,10 @@ package mld_bench_pkg;
         "twiddle_saturation": run_twiddle_saturation();
         "swath_handover": run_swath_handover();
         "saturation": run_saturation();
+        "coef_reset": run_coef_reset();
+        "start_reset": run_start_reset();
+        "position_wrap": run_position_wrap();
+        "short_reset": run_short_reset();
         default: fail($sformatf("unknown run %s", name));
       endcase
     endtask
@@ -2328,6 +2761,7 @@ package mld_bench_pkg;
       foreach (names[i])
         case (names[i])
           "workload", "backpressure", "swath_change", "swath_handover", "saturation": limit_ns += 120000;
+          "start_reset": limit_ns += 240000;
           default: limit_ns += 80000;
         endcase
       fork

@@ -234,10 +234,27 @@ package mld_model_pkg;
         coefficient_known[w] = 0;
     endfunction
 
+    // no lines, a negative first or last step, or any p(n) or s(n) past 32 bits, formed exactly
     function bit refused();
-      longint final_step;
-      final_step = longint'($signed(step)) + longint'($signed(step_change)) * longint'(ground_lines - 1);
-      return range_lines == 0 || ground_lines == 0 || $signed(step) < 0 || final_step < 0;
+      longint p;
+      longint s;
+      longint low;
+      longint high;
+      if (range_lines == 0 || ground_lines == 0)
+        return 1'b1;
+      low = -(64'sd1 <<< 31);
+      high = (64'sd1 <<< 31) - 1;
+      p = longint'($signed(position));
+      s = longint'($signed(step));
+      for (int n = 0; n < ground_lines; n++) begin
+        if (p < low || p > high || s < low || s > high)
+          return 1'b1;
+        if ((n == 0 || n == ground_lines - 1) && s < 0)
+          return 1'b1;
+        p = p + s;
+        s = s + longint'($signed(step_change));
+      end
+      return 1'b0;
     endfunction
 
     function void allocate();
