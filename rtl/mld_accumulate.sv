@@ -180,7 +180,8 @@ module mld_accumulate (
 
   // read to write-back in exactly 5 cycles; the channel registers delay reads and writes alike
   read_written_back: assert property (@(posedge gclk) disable iff (!rst_n)
-    !($past(request_valid && !request_write, 5) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4))
+    !($past(request_valid && !request_write, 5) && $past(rst_n, 1) && $past(rst_n, 2) && $past(rst_n, 3) && $past(rst_n, 4)
+      && $past(rst_n, 5))
     || (request_valid && request_write && (request_bank == $past(request_bank, 5)) && (request_address == $past(request_address, 5))));
 
   write_follows_read: assert property (@(posedge gclk) disable iff (!rst_n)

@@ -94,13 +94,22 @@ module mld_regs (
   logic [4:0] status;
   logic finished;
 
-  logic [43:0] check_addend;
-  logic [43:0] check_selected;
+  logic [47:0] check_addend;
   logic [11:0] check_multiplier;
-  logic [3:0][10:0] check_sum;
-  logic [3:0][11:0] check_chunk_sum;
+  logic [11:0] check_series_multiplier;
+  logic [3:0][11:0] check_sum;
+  logic [3:0][11:0] check_series;
+  logic [3:0][12:0] check_chunk_sum;
+  logic [3:0][12:0] check_series_chunk_sum;
   logic [3:1] check_carry;
+  logic [3:1] check_series_carry;
   logic [3:0] check_carry_in;
+  logic [3:0] check_series_carry_in;
+  logic check_done;
+  logic check_position;
+  logic step_fail;
+  logic position_fail;
+  logic check_reset;
   logic start_fail;
 
   logic window_enable;
@@ -150,7 +159,7 @@ module mld_regs (
           end
         end
         CHECK: begin
-          if (check_multiplier == '0 && check_carry == '0) begin
+          if (check_done && check_position) begin
             state <= DECIDE;
           end
         end
@@ -241,7 +250,7 @@ module mld_regs (
   assign coef_wdata = {access_wdata, coef_low_hold};
 
   // answer
-  assign answering = state == EXECUTE || state == DECIDE || (state == COEF_WAIT && (coef_rvalid || !rst_n));
+  assign answering = state == EXECUTE || state == DECIDE || (state == COEF_WAIT && coef_rvalid);
 
   always_comb begin
     answer_value = read_value_q;
@@ -263,38 +272,74 @@ module mld_regs (
     end
   end
 
-  // swath check: S0 + ACCEL x (GROUND_LINES - 1) by shift and add, one
-  // multiplier bit a cycle. The 44-bit sum is kept as four 11-bit chunks, and
-  // each chunk's carry enters the next one a cycle later to keep the adders
-  // short. The check ends once no multiplier bit and no carry is left.
-  assign check_selected = check_multiplier[0] ? check_addend : '0;
+  // swath check, in two passes of shift and add with one multiplier bit a cycle.
+  // The first forms s(G - 1) = S0 + ACCEL x (G - 1) and 2 S0 + ACCEL x (G - 2), the
+  // second 2 p(G - 1) = 2 P0 + (G - 1) x (2 S0 + ACCEL x (G - 2)). Each 48-bit sum is
+  // kept as four 12-bit chunks, and each chunk's carry enters the next one a cycle
+  // later to keep the adders short. A pass ends once no multiplier bit and no carry
+  // is left.
   assign check_carry_in = {check_carry, 1'b0};
+  assign check_series_carry_in = {check_series_carry, 1'b0};
 
   always_comb begin
     for (int chunk = 0; chunk < 4; chunk++) begin
-      check_chunk_sum[chunk] = check_sum[chunk] + check_selected[11 * chunk +: 11] + 11'(check_carry_in[chunk]);
+      check_chunk_sum[chunk] = check_sum[chunk] + (check_multiplier[0] ? check_addend[12 * chunk +: 12] : 12'd0)
+        + 12'(check_carry_in[chunk]);
+      check_series_chunk_sum[chunk] = check_series[chunk]
+        + (check_series_multiplier[0] ? check_addend[12 * chunk +: 12] : 12'd0) + 12'(check_series_carry_in[chunk]);
     end
   end
+
+  assign check_done = check_multiplier == '0 && check_series_multiplier == '0 && check_carry == '0
+    && check_series_carry == '0;
 
   always_ff @(posedge clk) begin
     if (decoding) begin
-      check_sum <= 44'($signed(cfg_s0));
+      check_sum <= 48'($signed(cfg_s0));
+      check_series <= 48'($signed({cfg_s0, 1'b0}));
       check_carry <= '0;
-      check_addend <= 44'($signed(cfg_accel));
+      check_series_carry <= '0;
+      check_addend <= 48'($signed(cfg_accel));
       check_multiplier <= cfg_ground_lines - 12'd1;
+      check_series_multiplier <= cfg_ground_lines - 12'd2;
+      check_position <= 1'b0;
+    end
+    else if (state == CHECK && check_done && !check_position) begin
+      check_sum <= 48'($signed({cfg_p0, 1'b0}));
+      check_addend <= check_series;
+      check_multiplier <= cfg_ground_lines - 12'd1;
+      check_position <= 1'b1;
+      step_fail <= check_sum[3] != '0 || check_sum[2][11:7] != '0;
     end
     else if (state == CHECK) begin
       for (int chunk = 0; chunk < 4; chunk++) begin
-        check_sum[chunk] <= check_chunk_sum[chunk][10:0];
+        check_sum[chunk] <= check_chunk_sum[chunk][11:0];
+        check_series[chunk] <= check_series_chunk_sum[chunk][11:0];
       end
-      check_carry <= {check_chunk_sum[2][11], check_chunk_sum[1][11], check_chunk_sum[0][11]};
+      check_carry <= {check_chunk_sum[2][12], check_chunk_sum[1][12], check_chunk_sum[0][12]};
+      check_series_carry <= {check_series_chunk_sum[2][12], check_series_chunk_sum[1][12], check_series_chunk_sum[0][12]};
       check_addend <= check_addend << 1;
       check_multiplier <= check_multiplier >> 1;
+      check_series_multiplier <= check_series_multiplier >> 1;
     end
   end
 
-  assign deciding = state == DECIDE;
-  assign start_fail = cfg_range_lines == '0 || cfg_ground_lines == '0 || cfg_s0[31] || check_sum[3][10];
+  // s(G - 1) outside 0 to 2^31 - 1, or p(G - 1) above 2^31 - 1. With the step never
+  // negative the position never falls, so these bound every s(n) and p(n) for n < G.
+  assign position_fail = !check_sum[3][11] && (check_sum[3] != '0 || check_sum[2][11:8] != '0);
+  assign start_fail = cfg_range_lines == '0 || cfg_ground_lines == '0 || cfg_s0[31] || step_fail || position_fail;
+
+  // a core reset during the check cancels the decision, as it clears any write
+  always_ff @(posedge clk) begin
+    if (decoding) begin
+      check_reset <= 1'b0;
+    end
+    else if (!rst_n) begin
+      check_reset <= 1'b1;
+    end
+  end
+
+  assign deciding = state == DECIDE && !check_reset;
 
   // swath control and status
   assign finished = busy && bins_done == {1'b0, cfg_range_lines} && ground_done && out_idle;

@@ -37,12 +37,14 @@ module mld_resample_coef (
   // the resampler owns the macro while busy, the register port otherwise
   assign fetch = line_fetch && busy;
 
+  // a register port access sampled before a core reset is still made, since the
+  // responder has already granted it
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      macro_ce <= 1'b0;
-      macro_we <= 1'b0;
+      macro_ce <= coef_read || coef_write;
+      macro_we <= coef_write;
       second_pending <= 1'b0;
-      request_kind <= READ_NONE;
+      request_kind <= coef_read ? READ_PORT : READ_NONE;
     end else if (fetch) begin
       macro_ce <= 1'b1;
       macro_we <= 1'b0;
@@ -91,9 +93,9 @@ module mld_resample_coef (
   // read data registers beside the macro
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      return_kind <= READ_NONE;
+      return_kind <= request_kind == READ_PORT ? READ_PORT : READ_NONE;
       line_ready <= 1'b0;
-      coef_rvalid <= 1'b0;
+      coef_rvalid <= return_kind == READ_PORT;
     end else begin
       return_kind <= request_kind;
       coef_rvalid <= return_kind == READ_PORT;
