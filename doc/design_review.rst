@@ -36,7 +36,9 @@ or run that covers it.
        request, it answers every request, and a request sampled in reset gets an
        error flag and no effect. ``pslverr`` comes only from that flag.
      - bench run of core resets during APB writes and reads, of one cycle and of
-       many, at several phases, with an access in the first cycle after each reset
+       many, at several phases, with an access in the first cycle after each reset;
+       tests ``coef_reset`` (a reset just after a coefficient access is sampled) and
+       ``start_reset`` (a reset during a ``CTRL.START`` check)
    * - R3
      - ``scan_en`` held constant in both modes, so no inserted enable is ever timed
        in both states.
@@ -97,9 +99,11 @@ or run that covers it.
      - ``s(0)`` of one bin and ``a`` of -1/64 bring the step to zero at ground line
        64 and the taps back to slots already refilled with later range bins.
      - redesign risk
-     - A swath is refused unless ``s(0)`` and ``s(0) + a (G - 1)`` are at least zero.
+     - A swath is refused unless ``s(0)`` and ``s(G - 1)`` are at least zero and every
+       ``p(n)`` and ``s(n)`` for ``n < G`` lies within the signed 32-bit range.
      - bench runs at the boundary: one swath accepted with a final step of exactly
-       zero, one refused
+       zero, one refused; test ``position_wrap`` (a position and a step that would
+       wrap at 32 bits are refused, a swath at the limit runs)
    * - R11
      - Three MAC lanes take at least 11 cycles a word column, 176 a ground line
        against 170.7.
@@ -163,12 +167,12 @@ or run that covers it.
        its operands, bits dropped and overflow rule, and a unity-gain example.
      - every bench run, bit-exact against the model that follows the table
 
-Release 1.2 change
-------------------
+Saturation status
+-----------------
 
-The late change of release 1.2 (``doc/spec.rst``, Saturation status) was reviewed in the
-same way before any gate was connected. R18 to R22 are its findings; the rows after them
-are the cases that the change itself raises.
+The saturation status (``doc/spec.rst``, Saturation status), added after the first
+release, was reviewed in the same way before it was built. R18 is its finding; the rows
+after it are the cases that the function itself raises.
 
 .. list-table::
    :header-rows: 1
@@ -193,49 +197,6 @@ are the cases that the change itself raises.
        (bit clear), 65,535.5 rounding to 65,536, the most negative sum, a look sum of
        2^25 - 1 rounding up to 2^24; a scratch fault that sets the bit from the output
        clamp alone fails it
-   * - R19
-     - The change's commit edits a file that a base stage reads, or ``make signoff``
-       runs at another thread count; the rebuilt base differs from release 1.1's
-       masks, and ``frozen`` passes because it compares with that rebuild.
-     - met only by luck
-     - The base stages' scripts and RTL stay as release 1.1 has them, the thread count
-       stays pinned, and ``make signoff`` stops before the change unless the rebuilt
-       final database has release 1.1's MD5 sum (``eco/base_final.md5``).
-     - ``make base-check`` in ``make signoff``; ``make base-check-fails`` in CI (the
-       placed database fails it); the release run's record gives both sums
-   * - R20
-     - The change stage destroys the whole wire of every net that it touches. A tapped
-       clock leaf or scan enable net that release 1.1 routed partly on M6 or M7 is
-       routed again, which changes a held mask or moves every sink on a clock leaf.
-     - met only by luck
-     - The stage routes the touched nets on M5 and below, stops if a tapped net was
-       routed above M5 in the base, checks every touched net's layers after routing,
-       and prints each touched net's layers and slack before and after. The clock
-       report runs on the changed layout.
-     - ``make eco-final`` (its log, ``runs/``); ``frozen`` with M6 to M9 and V5 to V8
-       held in ``signoff/eco/mld.toml``; ``make clock-report`` on the changed layout
-   * - R21
-     - The sign-off's DRC reads a sample of the die's windows of about 10 um, and the
-       change's new wires may fall in none of them.
-     - check gap, listed
-     - None in the design. ``make eco-drc-windows`` compares the windows that the DRC
-       read with the wire boxes of the nets that the change routed, and with the changed
-       shapes of the nets that the router reworked besides them (found against the
-       base's DEF, since run 26 found four such nets); where none covers a net, the
-       README and release notes say that the sign-off's DRC did not read it, and that
-       the router's own markers were the only check there.
-     - ``make eco-drc-windows`` in ``make signoff``, its output in the run's record
-   * - R22
-     - The changed modules are copied in full and signed off under
-       ``signoff/mld.toml``; the planted fault that patches ``rtl/mld_accumulate.sv``
-       no longer reaches the sources that the bench reads, and the base's
-       configuration no longer signs off release 1.1's database.
-     - cannot meet a requirement
-     - The RTL and bench change is ``eco/rtl.patch`` and ``eco/bench.patch``, applied by
-       ``make eco-src`` to a copy; ``signoff/eco/mld.toml`` has the same limits, a
-       ``[frozen]`` table, its own goals and faults that patch the copy;
-       ``signoff/mld.toml`` keeps signing off release 1.1.
-     - ``signoff run signoff/eco/mld.toml`` (its faults check); ``make signoff-base``
    * - C1
      - A core reset in the middle of a saturating swath. An event register without a
        reset keeps the last issued tap's event across a one-cycle reset and sets the
@@ -253,22 +214,15 @@ are the cases that the change itself raises.
      - ``presetn`` does not reach the ``clk`` registers; the bit and its enable stay,
        and ``irq`` is low while the APB side is in reset.
      - ``saturation`` test, APB reset with the bit and its enable set
-   * - C3
-     - Scan shift through the two new flip-flops, which have only QN and join chains by
-       metal.
-     - cannot meet a requirement
-     - Each joins a chain ahead of a host on the same clock leaf, taking the host's scan
-       enable and scan input; chains 5 and 6 become 1,281 flip-flops long.
-     - ``make scan-shift`` on the changed netlist (every chain, 0 mismatches); the
-       sign-off's timing in the ``shift`` mode
    * - C4
      - A write of 1 to ``SATURATED`` in the cycle in which a saturation sets it.
      - cannot meet a requirement
      - The set wins, as for the other status bits.
-     - assertion ``saturated_set_wins``, which ``make eco-invariants-fails`` sees fire
-       on a planted fault in which the clear wins; ``saturation`` test writes 16
-       clears during a swath that saturates in every tap. The ports cannot place a clear in a given cycle, so the bench's
-       comparisons alone do not see that fault (Known weaknesses).
+     - assertion ``saturated_set_wins``, which ``make invariants-fails`` sees fire on a
+       planted fault in which the clear wins; ``saturation`` test writes 16 clears
+       during a swath that saturates in every tap. The ports cannot place a clear in a
+       given cycle, so the bench's comparisons alone do not see that fault (README,
+       Known weaknesses).
    * - C5
      - Both lanes, or the input and the output, saturate in one cycle.
      - none found
@@ -288,13 +242,3 @@ are the cases that the change itself raises.
      - none found
      - A refused swath issues no tap and takes no pixel, so it sets only ``REFUSED``.
      - ``saturation`` test, refused swath beside a set ``SATURATED``
-   * - C8
-     - Timing and reach budgets: the new paths run from the lanes' overflow and clamp
-       logic to the register block, and a tapped net's added load slows a base path.
-     - met only by luck
-     - Taps are chosen on nets with slack (setup 111 to 575 ps in release 1.1) and from
-       the spare groups nearest them (10, 13, 15 and 20); the stage prints each
-       touched net's slack before and after, and ``make eco-paths`` the worst slack of
-       the new paths in both modes at both corners.
-     - the sign-off's timing checks on the changed layout; ``make eco-paths``; the
-       stage's log (``runs/``)

@@ -138,12 +138,12 @@ Doppler input stream
 swath's ``RANGE_LINES`` range lines have been accepted. Within a swath it is high
 whenever the input skid buffer has room. Every range line is exactly 256 accepted
 beats, bins 0 to 255 in order. TLAST is expected on bin 255 only. A beat with TLAST on
-any other bin, or bin 255 without TLAST, sets ``STATUS.FRAME_ERR``, and the line still
-ends after 256 beats.
+any other bin, or bin 255 without TLAST, sets ``STATUS.FRAME_ERR``, no later than
+``DONE`` of that swath, and the line still ends after 256 beats.
 
-The input is held off while both line buffers are in use, and while the corner-turn
-window has no free slot for the range line that waits to be read
-(``doc/spec.rst``, corner-turn store and window).
+The input is held off while both line buffers are in use. A range line waits in its
+buffer while the corner-turn window has no free slot for it (``doc/spec.rst``,
+corner-turn store and window).
 
 Pixel output stream
 -------------------
@@ -158,13 +158,18 @@ eventually the input, and loses nothing.
 Core reset
 ----------
 
-``rst_n`` is sampled on the rising edge of ``clk``. From the cycle after it is sampled
-low until the cycle after it is sampled high, ``s_axis_tready`` and ``m_axis_tvalid``
-are low, so no beat is accepted or offered. The reset ends any swath. Beats of a swath
-that were not delivered are lost, ``STATUS`` and every configuration register take
-their reset values, and ``BUSY`` is 0 afterwards. The window table and the coefficient
-macro keep their contents. A new swath needs ``CTRL.START`` again. The APB side is not
-reset.
+``rst_n`` is sampled on the rising edge of ``clk``. From the cycle that begins at the
+``clk`` edge that samples it low, ``s_axis_tready`` and ``m_axis_tvalid`` are low, so
+no beat is accepted or offered, and they stay low after the reset until a new swath
+runs. The reset ends any swath. Beats of a swath that were not delivered are lost,
+``STATUS`` and every configuration register take their reset values, and ``BUSY`` is 0
+afterwards. The window table, the held ``COEF_LO`` half and the coefficient macro keep
+their contents. A new swath needs ``CTRL.START`` again. The APB side is not reset.
+
+A reset of any length, one cycle included, has this effect. An APB access that the
+responder sampled before the reset is completed as below: a coefficient write stores
+its word, a coefficient read returns the stored half, and a ``CTRL.START`` whose check
+the reset meets completes without an error and starts no swath.
 
 Register access
 ---------------
@@ -180,15 +185,16 @@ responder is not reset by ``rst_n``. It answers every request:
   reset. It is never executed twice.
 * An access to an address that is not in the map is answered with ``pslverr`` 1, a
   read returns 0, and nothing changes.
-* A write that the map refuses while ``BUSY`` is 1 is answered with ``pslverr`` 1 and
-  changes nothing.
+* A write that the map refuses while ``BUSY`` is 1, or a refused coefficient read, is
+  answered with ``pslverr`` 1, a read returns 0, and nothing changes.
 
-``presetn`` returns the APB side to idle in the cycle after it is sampled low. An
+``presetn`` returns the APB side to idle from the cycle that begins at the ``pclk``
+edge that samples it low, and ``pready`` and ``irq`` are low from that cycle. An
 access in progress is then abandoned without ``pready``. Its request may or may not
 have reached the core, so an abandoned write may or may not have taken effect. The
-first access after ``presetn`` is released is served normally. ``irq`` is low from the
-cycle after ``presetn`` is sampled low, and follows the status again from the second
-``pclk`` cycle after ``presetn`` is sampled high.
+first access after ``presetn`` is released is served normally. ``irq`` follows the
+status again from the cycle that begins one ``pclk`` edge after the edge that samples
+``presetn`` high.
 
 Register map
 ------------
@@ -219,7 +225,8 @@ Every register is 32 bits wide at a word address. Unused bits read 0.
      - read, write 1 to clear
      - 0
      - [0] ``BUSY`` (read only), [1] ``DONE``, [2] ``REFUSED``, [3] ``FRAME_ERR``,
-       [4] ``SATURATED``
+       [4] ``SATURATED``. Bits [4:1] stay set until written 1 or a core reset;
+       ``CTRL.START`` clears none.
    * - 0x00C
      - ``IRQ_ENABLE``
      - read, write
@@ -290,11 +297,14 @@ writes the held lower half into the second word. Reads return the stored word's 
 Swath control
 -------------
 
-Writing 1 to ``CTRL.START`` while ``BUSY`` is 0 checks the swath. If ``RANGE_LINES``
-or ``GROUND_LINES`` is 0, ``S0`` is negative, or ``S0 + ACCEL x (GROUND_LINES - 1)``,
-formed exactly, is negative, ``REFUSED`` is set and no swath starts. Otherwise
-``BUSY`` is set. Either outcome is visible in ``STATUS`` by the time the ``CTRL``
-write completes.
+Writing 1 to ``CTRL.START`` while ``BUSY`` is 0 checks the swath. With ``G`` ground
+lines, the check forms the step of the last ground line, ``S0 + ACCEL x (G - 1)``, and
+its position, ``P0 + S0 x (G - 1) + ACCEL x (G - 1)(G - 2) / 2``, exactly. If
+``RANGE_LINES`` or ``G`` is 0, ``S0`` is negative, that step is negative or above
+2^31 - 1, or that position is above 2^31 - 1, ``REFUSED`` is set and no swath starts.
+Otherwise ``BUSY`` is set, and the position and step of every ground line lie within
+the signed 32-bit range. Either outcome is visible in ``STATUS`` by the time the
+``CTRL`` write completes.
 
 ``BUSY`` clears, and ``DONE`` is set, once ``RANGE_LINES`` range lines have been
 accepted and completed in the store and ``GROUND_LINES`` ground lines have been taken
@@ -313,9 +323,10 @@ sum of exactly -1 sets it; a rounded value of exactly 65535 does not, and one th
 up to 65536 does. A tap that reads as zero, outside the swath's range lines, cannot
 saturate.
 
-The bit stays set until software writes 1 to it or a core reset; a write of 1 in the
-cycle in which it is set leaves it set, as for the other status bits. A swath that is
-refused sets nothing. ``SATURATED`` for a swath is visible in ``STATUS`` no later than
+A write of 1 to a status bit clears it at the end of the cycle after the one in which
+the responder samples the request. A bit set in the sampling cycle is thus cleared by
+that write, though a read sampled in that cycle reads it as 0, and a bit set in the
+following cycle stays set. A swath that is refused sets nothing. ``SATURATED`` for a swath is visible in ``STATUS`` no later than
 ``DONE`` of that swath. ``IRQ_ENABLE[4]`` enables it onto ``irq``.
 
 Software that finds ``SATURATED`` set after a swath knows that pixels were lost to
@@ -338,15 +349,15 @@ Requests that meet
      - refused with ``pslverr``; the register keeps its value
    * - ``CTRL.START`` while a swath runs
      - refused with ``pslverr``
-   * - ``STATUS`` write 1 to clear in the cycle a bit is set (``SATURATED`` included)
-     - the bit stays set
+   * - ``STATUS`` write 1 to clear and any status bit set in the cycle after the responder samples it
+     - the bit stays set; a bit set in the sampling cycle itself is cleared
    * - saturation in both lanes, or at the input and the output, in one cycle
      - ``SATURATED`` is set once; nothing else changes
    * - APB access meeting a core reset
      - as in register access above, decided by the cycle in which the responder samples the request
    * - APB reset during an access
      - the access is abandoned; a write may or may not have been made
-   * - input beat while both line buffers are full or the window is full
+   * - input beat while both line buffers are in use
      - held off by ``s_axis_tready``; nothing is lost
    * - TLAST early, late or missing
      - ``FRAME_ERR`` is set; every line is 256 beats

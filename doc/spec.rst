@@ -248,10 +248,15 @@ and the next column's taps are fetched while the current one is computed, so a b
 conflict delays a fetch rather than a multiply. ``LANES`` is 2 or 4, since three lanes
 would not divide a column's 32 products evenly.
 
-A swath is refused, with ``STATUS.REFUSED`` set and nothing started, unless
-``s(0) >= 0`` and ``s(0) + a (G - 1) >= 0``, ``G`` being ``GROUND_LINES``, and unless
-``RANGE_LINES`` and ``GROUND_LINES`` are not zero. The step then never goes negative,
-so no tap falls below ``release``.
+A swath is refused, with ``STATUS.REFUSED`` set and nothing started, if
+``RANGE_LINES`` or ``G`` (``GROUND_LINES``) is zero, if ``s(0)`` or ``s(G - 1)`` is
+negative, or if any ``p(n)`` or ``s(n)`` for ``n < G``, formed exactly, lies outside
+the signed 32-bit range. The step is linear in ``n`` and, once it never goes negative,
+the position never falls, so the register block forms ``s(G - 1) = s(0) + a (G - 1)``
+and ``p(G - 1) = p(0) + (G - 1) s(0) + a (G - 1)(G - 2) / 2`` alone. It does so in two
+passes of shift and add over 48-bit sums, one bit of the multiplier a cycle, in about
+30 cycles. In a swath that runs, the recurrence never wraps, ``k`` never decreases,
+and no tap falls below ``release``.
 
 Throughput
 ----------
@@ -271,10 +276,13 @@ Resets
 
 Both resets are synchronous and active low, and each is retimed by one register in its
 own domain before it fans out. ``rst_n`` resets the control state and the
-configuration registers of the ``clk`` domain and ends any swath. The window table and
-the coefficient macro keep their contents. ``presetn`` resets the APB side of the
-register interface and the ``irq`` register. Neither reset affects the other domain,
-except as ``doc/interface.rst`` describes for an APB access that meets a core reset.
+configuration registers of the ``clk`` domain and ends any swath. The window table, the
+held ``COEF_LO`` half and the coefficient macro keep their contents. ``presetn`` resets
+the APB side of the register interface and the ``irq`` register. Neither reset affects
+the other domain, except as ``doc/interface.rst`` describes for an APB access that
+meets a core reset. The register block's responder and the coefficient port's request
+and read return are not held by ``rst_n``, so an access sampled before the reset is
+completed, and a reset during a ``CTRL.START`` check cancels its decision.
 
 Every clock gate's enable is ORed with its domain's reset, so gated registers see
 clock edges while in reset.
@@ -304,10 +312,10 @@ function is unchanged, and no logic was added or removed to move the count.
 RTL freeze
 ----------
 
-The RTL is frozen as of commit ``9aa8308``, together with the outline below (die
-217.296 by 138.24 um, core 212.976 by 132.84 um, pins by edge as listed). Sign-off
-holds the outline through goals on the die and core areas in ``signoff/mld.toml``.
-Later changes reach the layout through the flow's scripts and its ECO stage only.
+The outline was frozen with the RTL of commit ``9aa8308`` (die 217.296 by 138.24 um,
+core 212.976 by 132.84 um, pins by edge as listed), and every later RTL change is laid
+out within it. Sign-off holds the outline through goals on the die and core areas in
+``signoff/mld.toml``.
 
 Floorplan
 ---------
@@ -487,19 +495,14 @@ tied, or the reach exceeds 30 um. ``make spare-eco`` makes a change on a copy of
 final database: it connects the spare inputs that a change file names to existing
 nets, cutting them from their ties, destroys the wires of the touched nets alone and
 routes them again (the detailed router may still rework short stretches of neighbouring
-nets while it repairs its markers: four in release 1.2's change), and writes a new
-final database, netlist and GDS for a sign-off of its own with the base layers frozen.
+nets while it repairs its markers), and writes a new final database, netlist and GDS
+for a sign-off of its own with the base layers frozen.
 The trial change (``eco/spare_trial.tcl``) connects a NAND gate and a flip-flop of
 group 10 to register outputs of ``u_regs``, and the flip-flop's clock to the leaf net
 of ``u_regs.irq_level_reg``.
 
-Saturation status (release 1.2)
--------------------------------
-
-Release 1.2 adds ``STATUS.SATURATED``, ``IRQ_ENABLE[4]`` and the identifier 0x4D4C4402
-(``doc/interface.rst``, Saturation status). It is made from spare cells and metal on
-release 1.1's layout; the RTL change is ``eco/rtl.patch``, applied to a copy of
-``rtl/``, and ``rtl/`` stays as release 1.1 signed it off.
+Saturation status
+-----------------
 
 Events. Each lane gives two conditions, unqualified: ``input_saturated``, the lane's
 input saturation of the tap word in the issue cycle (``overflow``, the shifted and
@@ -514,9 +517,10 @@ makes the tap's value 2^24 - 1 but need not clamp the pixel, so both kinds are t
 (the case of a bright point target with ``SHIFT`` at 4 and a 0.6 tap weight gives an
 output of 39,320 with no output clamp).
 
-Registers. Both new registers are in the register block and run on the free clock
-``clk``, not behind a clock gate: a saturation can come in any cycle of a swath and a
-clear in any cycle at all, and a gated clock that is off in either cycle would lose it.
+Registers. ``STATUS.SATURATED`` and ``IRQ_ENABLE[4]`` are in the register block and run
+on the free clock ``clk``, not behind a clock gate: a saturation can come in any cycle
+of a swath and a clear in any cycle at all, and a gated clock that is off in either
+cycle would lose it.
 
 .. list-table::
    :header-rows: 1
@@ -528,8 +532,8 @@ clear in any cycle at all, and a gated clock that is off in either cycle would l
    * - ``status_saturated`` (``STATUS[4]``)
      - ``clk``
      - ``rst_n``, to 0
-     - 1 if ``saturation``; else 0 if a granted ``STATUS`` write has bit 4 set; else
-       held
+     - 1 if ``saturation``; else 0 if a ``STATUS`` write granted in the previous cycle has
+       bit 4 set; else held
    * - ``irq_enable_saturated`` (``IRQ_ENABLE[4]``)
      - ``clk``
      - ``rst_n``, to 0
@@ -543,22 +547,3 @@ many cycles before ``DONE``, which waits for the output to drain, so the bit is 
 A core reset clears both registers; an abandoned swath sets nothing after it, since
 ``issue_valid`` and ``total_valid`` are reset with the resampler. ``presetn`` does not
 touch them.
-
-Gates. ``eco/saturated.tcl`` holds the gate-level change that ``make eco-final``
-applies to release 1.1's final database: 22 spare cells of groups 10, 13, 15 and 20 (two
-flip-flops and 20 gates), 22 new nets, and the data inputs of four base registers
-(``irq_level`` and bits 0, 1 and 4 of the read data register) moved to new nets. The
-two flip-flops go into the scan chains by metal, each ahead of a host flip-flop on the
-free clock's leaf beside group 10, whose clock and scan input it takes: ``SATURATED``
-ahead of ``check_sum[0]`` in chain 6, its enable ahead of ``read_value_q[14]`` in chain
-5. Both take the scan enable net of the chain 5 host, since the chain 6 host's drives 32
-pins, the fanout limit. The changed nets are routed on M5 and below; M6 to M9 and V5 to
-V8 keep release 1.1's masks.
-
-Chains. The ``clk`` chains become 1,279 (chain 0), 1,280 (chains 1 to 4) and 1,281
-(chains 5 and 6) flip-flops long; the ``pclk`` chain stays at 86. Chain 0 lies in the
-west quarter of the core, away from every spare group near the register block, so the
-change cannot keep the chains within one flip-flop of each other; the longest chain,
-which sets the shift time, has 1,281 flip-flops, the least that seven chains of 8,961
-allow. ``make scan-shift`` holds the changed design to a spread of two
-(``SCAN_SPREAD``), and release 1.1 to one.
