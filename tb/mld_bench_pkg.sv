@@ -2638,6 +2638,10 @@ package mld_bench_pkg;
       // a falling step, whose term (G - 1) S0 passes 32 bits, to a last position at the limit
       expect_start_accepted(new_swath(12, 4, 3, 32'hBFFFFFFF, 32'h60000000, 32'hE0000000, 32'hC0804000), "falling step to 2^31 - 1");
       expect_start_refused(new_swath(12, 4, 3, 32'hC0000000, 32'h60000000, 32'hE0000000, 32'hC0804000), "falling step to 2^31");
+
+      // a last step and a last position past 2^35, with the bits from 31 or 32 to 35 clear
+      expect_start_refused(new_swath(12, 293, 3, 32'h80000000, 32'h63D9F600, 32'h62143BA0, 32'hC0804000), "last step 7 x 2^36 + 1,122,891,904");
+      expect_start_refused(new_swath(12, 4095, 3, 32'h0, 32'h00801003, 32'h0, 32'hC0804000), "last position 2^35 + 4,090");
     endtask
 
     // At the start of a run this is a power-up: rst_n is high from time 0, presetn is
