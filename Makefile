@@ -61,9 +61,13 @@ $(BUILD_DIR)/report.txt: $(BUILD_DIR)/place.odb $(BUILD_DIR)/report.inputs
 check: $(BUILD_DIR)/place.odb flow/scripts/check_floorplan.tcl
 	$(call run_stage,check_floorplan)
 
-# the check must fail on a database with one stream pin moved to the east edge, and on a
-# routing layer setting above M7
+# the check must fail on a database with one stream pin moved to the east edge, on one
+# whose die is a column of sites wider, and on a routing layer setting above M7
 check-fails: $(BUILD_DIR)/place.odb flow/scripts/check_floorplan.tcl
+	echo 'read_db $(BUILD_DIR)/place.odb; set die [[ord::get_db_block] getDieArea]; [ord::get_db_block] setDieArea [odb::new_Rect 0 0 [expr {[$$die xMax] + 432}] [$$die yMax]]; write_db $(BUILD_DIR)/wide_die.odb' \
+	  | $(OPENROAD) > $(LOG_DIR)/wide_die.log 2>&1
+	! CHECK_ODB=$(BUILD_DIR)/wide_die.odb $(OPENROAD) flow/scripts/check_floorplan.tcl > $(LOG_DIR)/check_wide_die.log 2>&1
+	grep 'FAIL die 217.728 x 138.240 um, not the frozen 217.296 x 138.24 um' $(LOG_DIR)/check_wide_die.log
 	echo 'read_db $(BUILD_DIR)/place.odb; place_pin -pin_name s_axis_tvalid -layer M4 -location {1000000 40} -pin_size {0.192 0.024} -force_to_die_boundary; write_db $(BUILD_DIR)/moved_pin.odb' \
 	  | $(OPENROAD) > $(LOG_DIR)/moved_pin.log 2>&1
 	! CHECK_ODB=$(BUILD_DIR)/moved_pin.odb $(OPENROAD) flow/scripts/check_floorplan.tcl > $(LOG_DIR)/check_moved_pin.log 2>&1

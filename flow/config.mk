@@ -34,9 +34,10 @@ export TIEHI_CELL = TIEHIx1_ASAP7_75t_L
 export TIELO_CELL = TIELOx1_ASAP7_75t_L
 export BUFFER_CELL = BUFx2_ASAP7_75t_L
 
-# floorplan
-export CORE_UTILIZATION ?= 54
-export CORE_ASPECT_RATIO ?= 1.6
+# floorplan. The outline was derived at RTL freeze from 8,291 um2 of cells and 6,962 um2
+# of macros at 54% and an aspect of 1.6 (doc/spec.rst, Floorplan), and stays fixed.
+export CORE_WIDTH ?= 212.976
+export CORE_HEIGHT ?= 132.84
 export CORE_MARGIN ?= 2.16
 export MACRO_HALO ?= 2.0
 export BANK_CHANNEL ?= 12.96

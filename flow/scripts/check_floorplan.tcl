@@ -18,8 +18,7 @@ proc um {value} {
 }
 
 # settings
-check {$::env(CORE_UTILIZATION) == 54} "CORE_UTILIZATION is $::env(CORE_UTILIZATION), not 54"
-check {$::env(CORE_ASPECT_RATIO) == 1.6} "CORE_ASPECT_RATIO is $::env(CORE_ASPECT_RATIO), not 1.6"
+check {$::env(CORE_WIDTH) == 212.976 && $::env(CORE_HEIGHT) == 132.84} "core set to $::env(CORE_WIDTH) x $::env(CORE_HEIGHT) um, not the frozen outline"
 check {$::env(MAX_ROUTING_LAYER) eq "M7"} "signals route up to $::env(MAX_ROUTING_LAYER), not M7"
 check {$::env(MIN_ROUTING_LAYER) in {M1 M2}} "signals route from $::env(MIN_ROUTING_LAYER)"
 check {$::env(SUPPLY_PIN_LAYER) eq "M9"} "supply pins on $::env(SUPPLY_PIN_LAYER), not M9"
@@ -27,6 +26,8 @@ check {$::env(SCAN_CORE_CHAINS) == 7 && $::env(SCAN_APB_CHAINS) == 1} "scan chai
 
 # outline and utilization
 set core [$block getCoreArea]
+set die [$block getDieArea]
+check {[$die dx] == 217296 * $dbu / 1000 && [$die dy] == 138240 * $dbu / 1000} "die [um [$die dx]] x [um [$die dy]] um, not the frozen 217.296 x 138.24 um"
 set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
 set aspect [expr {double([$core dx]) / [$core dy]}]
 check {abs($aspect - 1.6) < 0.02} "core aspect ratio [format %.3f $aspect]"
@@ -34,7 +35,7 @@ set synthesized [odb::dbDoubleProperty_find $block synthesized_area]
 check {$synthesized ne "NULL"} "the floorplan did not record the synthesized area"
 if {$synthesized ne "NULL"} {
   set start [expr {100 * [$synthesized getValue] / $core_area}]
-  check {$start > 53 && $start <= 54} "starting utilization [format %.2f $start]%, not 54%"
+  check {$start >= 53.5 && $start < 54.5} "starting utilization [format %.2f $start]%, not 54%"
 }
 set used 0.0
 foreach inst [$block getInsts] {

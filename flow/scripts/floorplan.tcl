@@ -23,16 +23,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set area [expr {($cell_area + $macro_area) * 100.0 / $::env(CORE_UTILIZATION)}]
 odb::dbDoubleProperty_create $block synthesized_area [expr {$cell_area + $macro_area}]
 
 # the height steps by a row and the width by 0.432 um, a multiple of the site and of the
 # M3 and M5 pitches. The north edge sits on a multiple of 2.16 um, a row and M4 pitch
 # multiple, so that the macros flush with it keep their pins on tracks.
-set aspect $::env(CORE_ASPECT_RATIO)
 set margin $::env(CORE_MARGIN)
-set height_nm [expr {270 * round(sqrt($area / $aspect) * 1000 / 270)}]
-set width_nm [expr {432 * int(ceil($area * 1e6 / $height_nm / 432))}]
+set height_nm [expr {270 * round($::env(CORE_HEIGHT) * 1000 / 270)}]
+set width_nm [expr {432 * round($::env(CORE_WIDTH) * 1000 / 432)}]
 set top_nm [expr {2160 * int(ceil(($height_nm + $margin * 1000) / 2160))}]
 set core_height [expr {$height_nm / 1000.0}]
 set core_width [expr {$width_nm / 1000.0}]
