@@ -2375,11 +2375,10 @@ package mld_bench_pkg;
       return pattern;
     endfunction
 
-    // A write made after the reset ends takes its lower half from the held register,
-    // whose value across a reset is not specified, so the caller judges that half once
-    // the sampling edge is known.
+    // a write made after the reset still takes its lower half from the held register,
+    // which the reset keeps
     task coefficient_trial(input coefficient_access kind, input int delay, input int length, input int number,
-                           output bit error, output string held_mismatch);
+                           output bit error);
       int word;
       logic [11:0] address;
       logic [31:0] value;
@@ -2395,7 +2394,6 @@ package mld_bench_pkg;
       address = address_coefficient + 12'(8 * word + ((kind == coefficient_low_read) ? 0 : 4));
       what = $sformatf("coef_reset trial %0d, %s of word %0d with %s after the request", number, kind.name(), word,
                        reset_edges(delay, length));
-      held_mismatch = "";
       if (kind == coefficient_high_write) begin
         write_register(address_coefficient + 12'(8 * word), ~value);
         coefficient_held = ~value;
@@ -2412,9 +2410,7 @@ package mld_bench_pkg;
       read_register(address_coefficient + 12'(8 * word), after[31:0]);
       read_register(address_coefficient + 12'(8 * word + 4), after[63:32]);
       quiet_watch = 1'b0;
-      if (kind == coefficient_high_write && !error && after[63:32] === value && after[31:0] !== coefficient_held)
-        held_mismatch = $sformatf("%s: word reads %h, expected %h", what, after, expected);
-      else if (after !== expected)
+      if (after !== expected)
         fail($sformatf("%s: pslverr %0d, word reads %h afterwards, expected %h (before the access %h)", what, error, after,
                        expected, old_word));
       coefficient_shadow[word] = after;
@@ -2425,9 +2421,6 @@ package mld_bench_pkg;
       int delays[$];
       int lengths[$];
       bit errors[$];
-      string held_mismatches[$];
-      int held_reset_ends[$];
-      string held_mismatch;
       bit error;
       int number;
       int edge_sampled;
@@ -2448,18 +2441,14 @@ package mld_bench_pkg;
       for (int delay = 1; delay <= 9; delay++)
         for (int length = 1; length <= 3; length++)
           for (int kind = 0; kind < 3; kind++) begin
-            coefficient_trial(coefficient_access'(kind), delay, length, number, error, held_mismatch);
+            coefficient_trial(coefficient_access'(kind), delay, length, number, error);
             delays.push_back(delay);
             lengths.push_back(length);
             errors.push_back(error);
-            if (held_mismatch != "") begin
-              held_mismatches.push_back(held_mismatch);
-              held_reset_ends.push_back(delay + length - 1);
-            end
             number++;
           end
 
-      // one sampling edge, and the held half of every write sampled before the reset
+      // one sampling edge
       edge_sampled = sampling_edge(delays, lengths, errors);
       if (edge_sampled < 0)
         for (int length = 1; length <= 3; length++)
@@ -2467,9 +2456,6 @@ package mld_bench_pkg;
                          error_pattern(delays, lengths, errors, length)));
       else if (edge_sampled > 6)
         fail($sformatf("coef_reset: requests sampled at edge %0d, too late for the trials to follow the decode", edge_sampled));
-      foreach (held_mismatches[i])
-        if (held_reset_ends[i] >= edge_sampled)
-          fail(held_mismatches[i]);
       $display("coef_reset: %0d trials, requests sampled in reset when rst_n is sampled low at edge %0d after the request", number,
                edge_sampled);
 
