@@ -5,21 +5,30 @@ mld integration notes
 instances, one per polarization, each fed by its own azimuth compressor on its west
 side and feeding the output formatter across a channel on its east side. Ports,
 registers and their behaviour are specified in ``doc/interface.rst``. The figures
-below are those of run 21, the sign-off of release 1.1 (``runs/r21_release.rst``).
+below are those of run 29, the sign-off of release 1.3 (``runs/r28_r29_release13.rst``).
 
-Release 1.2 register change
----------------------------
+Changes since release 1.1
+-------------------------
 
-Release 1.2 changes the register interface only; ports, pins, outline, clocks and
-timing budgets are those of release 1.1, and its hand-off views are in ``views/eco/``.
+Ports, pins, outline, clocks and timing budgets are those of release 1.1. Release 1.2
+changed the register interface, and release 1.3 mends four faults of release 1.2 in a
+new layout of the same outline.
 
-- ``ID`` reads 0x4D4C4402 (1.1: 0x4D4C4401). Software that needs ``SATURATED`` checks it.
+- ``ID`` reads 0x4D4C4402 in releases 1.2 and 1.3 (1.1: 0x4D4C4401). Software that
+  needs ``SATURATED`` checks it. The ID does not tell 1.3 from 1.2.
 - ``STATUS[4]`` is ``SATURATED``, read and write 1 to clear: a tap of a swath saturated
   at the resampler's input, or the output clamp took a pixel (``doc/interface.rst``,
   Saturation status). On 1.1 the bit reads 0 and a write to it does nothing.
 - ``IRQ_ENABLE[4]`` enables ``SATURATED`` onto ``irq``; on 1.1 it reads 0.
-- Drivers that write all ones to ``STATUS`` to clear it, or to ``IRQ_ENABLE``, now clear
-  and enable ``SATURATED`` too.
+- Drivers that write all ones to ``STATUS`` to clear it, or to ``IRQ_ENABLE``, also clear
+  and enable ``SATURATED``.
+- Since 1.3, a ``CTRL.START`` whose last ground line's step would pass 2^31 - 1, or
+  whose last position would, is refused (``doc/interface.rst``, Swath control). Such a
+  swath ran on 1.2 with a wrapped position and wrong pixels. The ``CTRL`` write that
+  starts a swath completes about 15 ``clk`` cycles later than on 1.2.
+- Since 1.3, a coefficient access or a ``CTRL.START`` that the register block sampled
+  before a core reset is completed as ``doc/interface.rst`` (Core reset) describes, so
+  software that resets the core while accessing the registers keeps its coefficients.
 
 Placement
 ---------
@@ -89,7 +98,7 @@ Clocks and resets
 The insertion delay of ``clk`` from the pin to the block's sinks is limited to
 350 ps and its skew to 80 ps, so that the block balances with the azimuth compressor
 and the output formatter. Measured with ``make clock-report`` on the final database
-and the sign-off extraction of run 21 (late arrival with the 5% derate, over 8,959
+and the sign-off extraction of run 29 (late arrival with the 5% derate, over 9,035
 registers and the 9 macro clock pins):
 
 .. list-table::
@@ -99,11 +108,11 @@ registers and the 9 macro clock pins):
      - insertion delay
      - skew
    * - SS
-     - 271.6 ps
-     - 71.2 ps
+     - 280.1 ps
+     - 73.4 ps
    * - FF
-     - 185.8 ps
-     - 48.7 ps
+     - 192.6 ps
+     - 50.6 ps
 
 Both resets are synchronous and active low, so both clocks must run while a reset is
 asserted. At power-up ``presetn`` must be asserted before or together with ``rst_n``
@@ -143,8 +152,8 @@ Budgets count from the mean clock arrival at the block's registers.
 
 In the handed-off constraints every budget is counted from the clock pin of one named
 register, the one nearest the mean arrival at both SS and FF (``-reference_pin``).
-In run 21 they are ``u_ifft.g_stage[2].u_stage.line_real[6][15]_reg`` for ``clk`` and
-``u_apb.req_addr[4]_reg`` for ``pclk``. The constraints therefore
+In run 29 they are ``u_regs.window_select_q[31]_reg`` for ``clk`` and
+``u_apb.req_wdata[9]_reg`` for ``pclk``. The constraints therefore
 hold for the block's netlist and parasitics as handed off, and must be written again
 by ``make views`` after any change of the layout.
 
@@ -164,14 +173,14 @@ mode. Chain ``i`` runs from ``scan_in[i]`` to ``scan_out[i]``, and both clocks s
      - clock
      - flip-flops
      - data at ``scan_out``
-   * - 0
+   * - 0 and 3
      - ``clk``
-     - 1,279
-     - inverted
-   * - 1 to 6
-     - ``clk``
-     - 1,280 each
+     - 1,290 each
      - as shifted in
+   * - 1, 2, 4, 5 and 6
+     - ``clk``
+     - 1,291 each
+     - inverted
    * - 7
      - ``pclk``
      - 86
@@ -185,11 +194,11 @@ enable that changes on a ``pclk`` edge.
 Power
 -----
 
-On the sustained workload at TT the block draws 76.7 mW, of which 36.5 mW are in the
-SRAM macros, 11.9 mW in the clock network and 1.2 mW are leakage. The macro share rests
+On the sustained workload at TT the block draws 77.6 mW, of which 36.5 mW are in the
+SRAM macros, 12.2 mW in the clock network and 1.2 mW are leakage. The macro share rests
 on the macros' Liberty and the power stated for them (1.6 mW a corner-turn bank and
 0.8 mW each other macro), so the figure is an estimate. Two instances draw about
-153 mW.
+155 mW.
 
 The block's supplies are ``VDD`` and ``VSS`` on M9 straps at a pitch of 10.8 um. The
 static drop limit of 3% of the supply is shared out as 2.5% for the block and 0.5% for
@@ -200,7 +209,7 @@ x = 21.1, 71.1, 121.1 and 171.1 um, rows at y = 19.12, 69.12 and 119.12 um), whi
 12 bumps a rail. Each rail is fed at three points on every strap of that rail under
 each of its 16 um pads, 54 points a rail. ``scripts/bump_sources.py`` writes these
 points from the grid's DEF into ``signoff/mld.sources.toml``. On this grid the static
-drop is 1.92% on ``VDD`` and 1.72% on ``VSS``, an estimate for the reason above. A bump
+drop is 2.29% on ``VDD`` and 1.65% on ``VSS``, an estimate for the reason above. A bump
 array that falls otherwise changes the drop, and the chip must then analyse it with
 its own bumps.
 
@@ -246,7 +255,7 @@ worst slack to the sign-off's within 1 ps. It also reads the abstract with the k
 technology LEF, checks its pins, directions and bus widths against both timing models,
 checks that obstructions and pins cover the whole outline on M1 to M9, and checks that
 both models declare ``VDD`` and ``VSS`` as supply pins on the voltage of the kit's
-libraries of their corner. On run 21's database:
+libraries of their corner. On run 29's database:
 
 .. list-table::
    :header-rows: 1
@@ -255,11 +264,11 @@ libraries of their corner. On run 21's database:
      - views read by OpenSTA
      - sign-off
    * - worst setup slack, ``func``, SS
-     - 11.877 ps
-     - 11.877 ps
+     - 3.774 ps
+     - 3.774 ps
    * - worst hold slack, ``func``, FF
-     - 9.547 ps
-     - 9.547 ps
+     - 9.729 ps
+     - 9.729 ps
 
 The two reads agree to within 0.001 ps, because the handed-off parasitics are the same
 extraction as the sign-off's and both worst paths run between registers. The reference

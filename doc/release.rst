@@ -1,6 +1,122 @@
 mld releases
 ============
 
+Release 1.3
+-----------
+
+Release 1.3 of ``mld`` is commit ``d8e6ad4``. It mends four RTL faults of release 1.2
+and is laid out in a full run within the frozen outline. Run 29 built its layout on the
+working build from the stage inputs of ``4d62803`` (a clean clone of that commit built
+the same final database, MD5 ``77bb7defe498e7d93baf0e537b7b88da``), and ``make
+signoff`` on that build at ``cae4ccb``, whose stage inputs are the same, ended ``SIGNOFF
+PASS mld: 30 passed; not applicable: frozen, antenna, levels, record``, with the lock
+compared and every project check passing. ``d8e6ad4`` commits the figures it recorded,
+and ``signoff run signoff/mld.toml --release`` on the same build at ``d8e6ad4`` ended
+``SIGNOFF PASS mld: 31 passed; not applicable: frozen, antenna, levels``, with record
+18 of 18 (``runs/r28_r29_release13.rst``).
+
+The change
+~~~~~~~~~~
+
+Each fault has a bench test that fails on release 1.2 and passes on release 1.3.
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault of release 1.2
+     - release 1.3
+     - test
+   * - A core reset just after the responder samples a ``COEF_HI`` write or a
+       coefficient read loses the write, or returns 0, without ``pslverr``.
+     - The coefficient port's request and read return run through the reset, and the
+       responder waits for the read data.
+     - ``coef_reset``
+   * - A core reset during a ``CTRL.START``'s check lets its decision act after the
+       reset: ``REFUSED`` set, or a swath on the reset values that nobody started.
+     - A reset during the check cancels the decision.
+     - ``start_reset``
+   * - A position or step that wraps at 32 bits passes the check, and the taps return to
+       window slots already reused.
+     - The check also refuses a last step above 2^31 - 1 or a last position above
+       2^31 - 1, formed exactly, so no ``p(n)`` or ``s(n)`` wraps. The ``CTRL`` write
+       that starts a swath completes about 15 ``clk`` cycles later.
+     - ``position_wrap``
+   * - The assertion ``read_written_back`` fails after a one-cycle ``rst_n``.
+     - The assertion checks ``rst_n`` at the edge of the read it looks back to.
+     - ``short_reset``
+
+``doc/interface.rst`` (Core reset, Register access, Swath control) and ``doc/spec.rst``
+(Ground-range resampler, Resets) state the refusal rule and the reset outcomes as built.
+The RTL is ``rtl/`` itself: release 1.2's patches were taken into it, and the
+metal-only change's stage and configuration left the repository (its commit keeps
+them). The identifier stays 0x4D4C4402.
+
+Layout
+~~~~~~
+
+A new layout of the same outline (die 217.296 x 138.24 um) and the same pins; the
+abstract ``views/mld.lef`` is release 1.1's byte for byte, and the timing models and
+constraint views are new. No mask is shared with release 1.2.
+
+Figures of run 29
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - run 29 (1.3)
+     - run 26 (1.2)
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty
+     - 1.125 GHz
+     - met, worst setup +3.8 ps
+     - +10.4 ps
+   * - hold at FF, SS and TT, 10 ps uncertainty
+     - not negative
+     - +9.7 ps worst over both modes
+     - +9.3 ps
+   * - sustained line rate
+     - at most 272 cycles a line
+     - 256
+     - 256
+   * - insertion delay of ``clk``
+     - at most 350 ps
+     - 280.1 ps at SS, 192.6 ps at FF
+     - 271.6 and 185.8 ps
+   * - skew of ``clk``, macros included
+     - at most 80 ps
+     - 73.4 ps at SS, 50.6 ps at FF
+     - 71.2 and 48.7 ps
+   * - stream port registers from the mean arrival
+     - 30 ps
+     - -18.8 to +12.3 ps at SS
+     - -27.0 to +12.1 ps
+   * - accumulate loop setup at SS
+     - not negative
+     - +15.4 ps (estimate)
+     - +14.3 ps
+   * - SLVT share
+     - at most 35%
+     - 3.8%
+     - 3.7%
+   * - static IR drop
+     - at most 3% a rail
+     - 2.29% ``VDD``, 1.65% ``VSS`` (estimate)
+     - 1.92%
+   * - spare cell reach
+     - at most 30 um
+     - 25.9 um, 34 groups, 510 free gates and 68 free flip-flops
+     - 25.9 um
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - pass
+     - pass
+
+Known limits of this release: the sign-off's DRC read 62 of the die's 308 windows; the
+SRAM-based figures are estimates; ``make eco-fails`` and the spare trial were not run
+on this layout.
+
 Release 1.2
 -----------
 

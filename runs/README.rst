@@ -4,8 +4,9 @@ mld runs
 Every run below is of the full design at 1.125 GHz. Timing is the functional mode at
 SS with the 5% derates, the 10% macro derate and 27 ps of setup uncertainty, on
 placement parasitics with ideal clocks. Hold, overflow and DRC are not judged before
-the clock tree and routing. The RTL of all runs is that of commit ``9aa8308`` (later
-commits changed the bench and the flow only). Runs 1 to 6 used working copies of the
+the clock tree and routing. The RTL of runs 1 to 27 is that of commit ``9aa8308``
+(release 1.2's change in runs 22 to 26 is a metal-only change on that layout); runs 28
+and 29 take the mended RTL of release 1.3. Runs 1 to 6 used working copies of the
 synthesis script and settings, which the records describe; run 7 is the committed flow.
 
 .. list-table::
@@ -432,11 +433,37 @@ clock pins.
      - not judged
      - not judged
      - not judged
+   * - 28
+     - full run of the mended RTL at ``42d171f``, outline derived from the netlist
+       (``r28_r29_release13.rst``)
+     - final database and views; outline 217.728 x 138.24 um, above the locked die area,
+       so not signed off
+     - +12.3 (flow)
+     - 0
+     - +6.8 (flow)
+     - 0
+     - 0
+     - not judged
+     - not judged
+     - not judged
+   * - 29
+     - full run with the frozen outline at ``4d62803``, views at ``cae4ccb``, then
+       ``make signoff`` and ``--release`` on the same build (``r28_r29_release13.rst``);
+       a clean clone of ``4d62803`` built the same final database (MD5 equal)
+     - sign-off, PASS
+     - +3.8
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 280 / 193
+     - 73 / 51
+     - 16,982
 
 Runs 12 to 21 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); the figures of runs 17, 19 and 21 on the sign-off
 SPEF are in their records. The timing of the trial runs is the spare ECO stage's own,
-on its extraction. Runs 23, 25 and 26 report the clock figures of ``make clock-report`` on
+on its extraction. Runs 23, 25, 26 and 29 report the clock figures of ``make clock-report`` on
 the sign-off's SPEF (late arrival with the 5% derate), as the release records do; the
 flow's own logs were not read for them. Run 24's base stages wrote no figure that was
 read; its record gives the base check.
@@ -468,9 +495,9 @@ Records of the runs that decided something:
   ``make signoff`` and ``--release``
 * ``r21_signoff_excerpt.txt``: the sign-off command's output of run 21 and of the
   spare trial
-* ``signoff.csv``: run 26's figures (the release run of release 1.2), written by
-  ``signoff run signoff/eco/mld.toml --record``; they are byte for byte run 25's, and
-  run 21's are in its record and in the history of this file
+* ``signoff.csv``: run 29's figures (release 1.3), written by ``make signoff``
+  (``signoff run signoff/mld.toml --record``); those of runs 21 and 26 are in their
+  records and in the history of this file
 * ``layout.png``: run 21's routed layout with the spare groups marked, made by
   ``make picture``
 * ``r22_saturated_eco.rst``: the release 1.2 change's stage runs, the wrong overflow
@@ -484,6 +511,11 @@ Records of the runs that decided something:
 * ``r26_release.rst``, ``r26_signoff_excerpt.txt``: release 1.2 from a clean clone:
   ``make signoff`` (the base check, the change, the sign-off and the project's checks)
   and ``--release``
+* ``r28_r29_release13.rst``, ``r29_signoff_excerpt.txt``: release 1.3, the mended RTL
+  in a full run: the outline that moved in run 28 and its fix, run 29's stages, the
+  clean clone's MD5 sum, ``make signoff`` and ``--release``
+* ``layout_1.3.png``: run 29's routed layout with the spare groups marked, made by
+  ``make picture``
 
 Run 16 was judged by ``signoff run --only slack,electrical,clocks,routing,gatesim`` on
 its final database: slack (36 of 36 items, both modes, SS, TT and FF), electrical and
