@@ -167,9 +167,9 @@ afterwards. The window table, the held ``COEF_LO`` half and the coefficient macr
 their contents. A new swath needs ``CTRL.START`` again. The APB side is not reset.
 
 A reset of any length, one cycle included, has this effect. An APB access that the
-responder sampled before the reset is completed as below: a coefficient write stores
-its word, a coefficient read returns the stored half, and a ``CTRL.START`` whose check
-the reset meets completes without an error and starts no swath.
+responder sampled before the reset is made (Register access): a coefficient write
+stores its word, a coefficient read returns the stored half, and a ``CTRL.START``
+whose check the reset meets completes without an error and starts no swath.
 
 Register access
 ---------------

@@ -150,8 +150,14 @@ Figures
 Not run or not judged
 ---------------------
 
-- The release 1.3 sign-off ran on the working build, not from a clean clone; the clean
-  clone of ``4d62803`` was built to its final database and GDS only, and its database
-  was compared by MD5 sum.
+- The release 1.3 sign-off ran on the working build. The clean clone of ``4d62803`` was
+  built to its final database and GDS from an empty folder; it was then brought to
+  ``6be500a`` (no stage input changed) and ran ``make signoff`` there, 02:43 to 03:34:
+  no stage was rebuilt, the views were built and equalled the committed ones
+  (``rebuilt`` 5 of 5), the sign-off ended ``SIGNOFF PASS mld: 29 passed; not
+  applicable: lock, frozen, antenna, levels, record`` (``lock`` not applicable, since
+  that folder has no lock beside it), every project check passed, and the figures it
+  wrote equalled ``runs/signoff.csv`` byte for byte. No ``make signoff`` ran from an
+  empty folder in one piece.
 - ``make eco-fails`` and the spare trial were not run on this layout.
 - The sign-off's DRC read 62 of the die's 308 windows.

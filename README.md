@@ -129,8 +129,10 @@ What was not done or rests on estimates:
 - The four-state reset check simulates the netlist only (Icarus does not read the RTL).
 - No chip floorplan has placed the block; the views were read only by `make views-read`.
 - Release 1.3's sign-off ran on the working build of run 29. A clean clone of the
-  commit whose stage inputs it used built the same final database (MD5 sum equal), but
-  `make signoff` was not run from a clean clone for release 1.3.
+  commit whose stage inputs it used built the same final database (MD5 sum equal), and
+  then, brought to `6be500a`, ran `make signoff` with the same verdicts and figures
+  (lock not applicable in that folder); no `make signoff` ran from an empty folder in
+  one piece for release 1.3.
 - The ECO and spare ECO stages' router runs pin access over the whole block, so the
   ECO takes about 20 minutes for some 300 nets, and the spare trial took 30 minutes at
   4 threads for five nets. The spare trial (`eco/spare_trial.tcl`) ran on release 1.1's
