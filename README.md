@@ -40,7 +40,7 @@ patches and configuration its commit keeps.
 The block is flat, so the sign-off command's own timing is the flat timing of the
 block; there is no level above it in this repository.
 
-| target | limit | release 1.3, run 29 | release 1.2, run 26 at `8cb0efe` |
+| target | limit | release 1.3, run 29 at `d8e6ad4` | release 1.2, run 26 at `8cb0efe` |
 |---|---|---|---|
 | sign-off command, both modes | `SIGNOFF PASS` | PASS, 30 checks with `signoff/mld.toml` (lock 2 of 2 among them), and PASS with `--release` on the same build (31 checks, lock 2 of 2 and record 18 of 18 among them) | PASS, 30 checks with its change's configuration, and PASS with `--release` |
 | bench on RTL and both netlists | all runs pass | 16 of 16 on the RTL, 24 of 24 on its two netlists, the four new tests among them | 16 of 16, 24 of 24 |
