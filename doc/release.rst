@@ -135,6 +135,10 @@ found no lock to compare in the folder of that run; ``signoff run signoff/eco/ml
 working build; run 26's figures equal its figures in every digit.
 Release 1.1's base inputs are those of ``62876ea``, so the base check of run 26 also
 shows release 1.1 building from the files of its commit to its sum.
+The folder ``release-1.2-eco/`` holds the change's patches, change file, stage,
+scripts, sign-off configuration and planted faults, each under its path of commit
+``6ad6b7e``, the commit at which they run (of them, ``flow/eco.mk`` and
+``scripts/drc_windows.py`` gained the DRC window comparison after ``8cb0efe``).
 
 The change
 ~~~~~~~~~~

@@ -34,8 +34,11 @@ The figures below are run 29's (`runs/signoff.csv`). The commits after `d8e6ad4`
 records and documents only.
 
 Releases 1.1 (`62876ea`, run 21) and 1.2 (`8cb0efe`, run 26) stay signed off at their
-commits; release 1.2 was a metal-only change on release 1.1's layout, whose stage,
-patches and configuration its commit keeps.
+commits; release 1.2 was a metal-only change on release 1.1's layout.
+`release-1.2-eco/` holds that change's patches, change file, stage, scripts, sign-off
+configuration and planted faults, each under its path of commit `6ad6b7e`, the commit
+at which they run; no make target, CI step or sign-off configuration of this tree reads
+the folder.
 
 The block is flat, so the sign-off command's own timing is the flat timing of the
 block; there is no level above it in this repository.
