@@ -31,7 +31,8 @@ lock compared and every project check passing, and wrote the figures that `d8e6a
 commits; `signoff run signoff/mld.toml --release` on the same build at `d8e6ad4` ended
 `SIGNOFF PASS mld: 31 passed; not applicable: frozen, antenna, levels`, record 18 of 18.
 The figures below are run 29's (`runs/signoff.csv`). The commits after `d8e6ad4` add
-records and documents only.
+records, documents and the folder `release-1.2-eco/` (below), none of which a stage,
+`make ci` or `make signoff` reads.
 
 Releases 1.1 (`62876ea`, run 21) and 1.2 (`8cb0efe`, run 26) stay signed off at their
 commits; release 1.2 was a metal-only change on release 1.1's layout.
