@@ -383,7 +383,8 @@ the next legal width takes four tracks, so the trunk keeps the minimum width.
 
 Every clock pin, the tree's own inputs included, keeps a slew of at most 60 ps at every
 corner, which is the sign-off's limit at the registers at typical. The trunk therefore
-buffers its first three levels of branching, and the tree stage moves each leaf buffer
+has a repeater every 100 um on the wire from the clock pin to the centre, buffers its
+first three levels of branching, and the tree stage moves each leaf buffer
 to the centre of its registers and gives registers more than 80 um from their leaf a
 copy of that leaf among them. Data pins keep to 320 ps, the end of the kit's
 characterised slew range, and no net drives more than 32 inputs.

@@ -43,7 +43,7 @@ reset-x-fails: $(RESET_NETLIST) scripts/reset_x.sh scripts/cell_models.py tests/
 	grep 'reset_x: netlist rst_n never asserted' $(CHECKS_DIR)/reset_x_fails.log
 	grep -E 'reset_x: netlist s_axis_tready is [xXzZ]' $(CHECKS_DIR)/reset_x_fails.log
 
-# insertion, skew, stream port registers and slvt share, one corner a session
+# insertion, skew, stream port registers, slvt share and clock-path slew, one corner a session
 DB ?= $(BUILD_DIR)/cts.odb
 CLOCK_SPEF_SLOW ?=
 CLOCK_SPEF_FAST ?=
@@ -58,10 +58,12 @@ clock-report: $(DB) scripts/clock_report.tcl $(FUNC_SDC) | $(CHECKS_DIR)
 	grep '^clock_report:' $(CHECKS_DIR)/clock_fast.log || status=1; \
 	exit $$status
 
-# the placed database has no tree
+# the placed database has no tree, so the clock port drives every sink and its slew is
+# far over the clock-path limit
 clock-report-fails: $(BUILD_DIR)/place.odb scripts/clock_report.tcl $(FUNC_SDC) | $(CHECKS_DIR)
 	! $(call clock_session,$(BUILD_DIR)/place.odb,slow,$(LIB_FILES),,$(CHECKS_DIR)/clock_no_tree.log)
 	grep 'clock_report: FAIL slow clock tree not built' $(CHECKS_DIR)/clock_no_tree.log
+	grep 'clock_report: FAIL slow clock-path slew over' $(CHECKS_DIR)/clock_no_tree.log
 
 # accumulate loop at the slow corner, on the final database and the sign-off extraction.
 # Before those exist, an empty LOOP_SPEF estimates from placement and LOOP_CLOCK_TREE=0

@@ -189,6 +189,74 @@ if {$share > $slvt_limit} {
   lappend failures [format "slvt share %.1f%% over %s%%" $share $slvt_limit]
 }
 
+# slew at every input pin of the clk and pclk networks, the tree's own buffer and gate
+# inputs as well as the sinks, against the SDC's clock-path limit
+# (set_max_transition -clock_path). The networks are traced from the clock ports through
+# buffers, inverters and the clock pins of clock gates; a pin that the timer cannot find
+# or gives no slew fails the check.
+set slew_limit [setting CLOCK_SLEW_LIMIT 60]
+set network_pins {}
+set traced [dict create]
+proc trace_clock {net} {
+  if {[dict exists $::traced [$net getName]]} {
+    return
+  }
+  dict set ::traced [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    lappend ::network_pins $iterm
+    set master [[$iterm getInst] getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || ![regexp {^(BUF|INV|ICG)} $name]} {
+      continue
+    }
+    if {[string match ICG* $name] && [[$iterm getMTerm] getName] ne "CLK"} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        trace_clock [$output getNet]
+      }
+    }
+  }
+}
+foreach port {clk pclk} {
+  trace_clock [[$block findBTerm $port] getNet]
+}
+set worst_slew 0.0
+set worst_slew_pin ""
+set slew_over {}
+set slew_unknown {}
+foreach iterm $network_pins {
+  set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  set pin [sta::find_pin $name]
+  set slew [expr {$pin eq "NULL" ? "" : [get_property $pin slew_max]}]
+  if {![string is double -strict $slew] || abs($slew) > 1e6} {
+    lappend slew_unknown $name
+    continue
+  }
+  if {$slew > $worst_slew} {
+    set worst_slew $slew
+    set worst_slew_pin $name
+  }
+  if {$slew > $slew_limit} {
+    lappend slew_over [format "%s %.1f" $name $slew]
+  }
+}
+puts [format "clock_report: clock-path slew %.1f ps at %s, worst of %d pins on %d clock nets, limit %s ps" \
+  $worst_slew $worst_slew_pin [llength $network_pins] [dict size $traced] $slew_limit]
+if {[llength $network_pins] == 0} {
+  lappend failures "no pin found on the clock networks"
+}
+if {[llength $slew_unknown] > 0} {
+  lappend failures "[llength $slew_unknown] clock-path pins without a slew: [lrange $slew_unknown 0 9]"
+}
+if {[llength $slew_over] > 0} {
+  lappend failures "clock-path slew over $slew_limit ps at [llength $slew_over] pins: [lrange $slew_over 0 9]"
+}
+
 foreach failure $failures {
   puts "clock_report: FAIL $corner $failure"
 }

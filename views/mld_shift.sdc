@@ -48,22 +48,22 @@ set_load 10 $apb_outputs
 set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [get_ports scan_en]
 
 # port budgets from the register nearest the mean clock arrival at SS and FF
-# clk arrival in ps: SS mean 243.1, register 243.1; FF mean 166.8, register 166.8
-# pclk arrival in ps: SS mean 78.7, register 78.7; FF mean 52.4, register 52.4
-set_input_delay -clock clk -reference_pin [get_pins {u_regs.window_select_q[31]_reg/CLK}] -max 5000 $core_inputs
-set_input_delay -clock clk -reference_pin [get_pins {u_regs.window_select_q[31]_reg/CLK}] -min 0 $core_inputs
-set_output_delay -clock clk -reference_pin [get_pins {u_regs.window_select_q[31]_reg/CLK}] -max 5000 $core_outputs
-set_output_delay -clock clk -reference_pin [get_pins {u_regs.window_select_q[31]_reg/CLK}] -min 0 $core_outputs
+# clk arrival in ps: SS mean 251.6, register 251.7; FF mean 170.3, register 170.3
+# pclk arrival in ps: SS mean 79.1, register 79.1; FF mean 52.7, register 52.7
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.line_real[3][10]_reg/CLK}] -max 5000 $core_inputs
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.line_real[3][10]_reg/CLK}] -min 0 $core_inputs
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.line_real[3][10]_reg/CLK}] -max 5000 $core_outputs
+set_output_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.line_real[3][10]_reg/CLK}] -min 0 $core_outputs
 
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[9]_reg/CLK}] -max 5000 $apb_inputs
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[9]_reg/CLK}] -min 0 $apb_inputs
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[9]_reg/CLK}] -max 5000 $apb_outputs
-set_output_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[9]_reg/CLK}] -min 0 $apb_outputs
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[4]_reg/CLK}] -max 5000 $apb_inputs
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[4]_reg/CLK}] -min 0 $apb_inputs
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[4]_reg/CLK}] -max 5000 $apb_outputs
+set_output_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[4]_reg/CLK}] -min 0 $apb_outputs
 
-set_input_delay -clock clk -reference_pin [get_pins {u_regs.window_select_q[31]_reg/CLK}] -max 5000 [get_ports scan_en]
-set_input_delay -clock clk -reference_pin [get_pins {u_regs.window_select_q[31]_reg/CLK}] -min 0 [get_ports scan_en]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[9]_reg/CLK}] -max 5000 -add_delay [get_ports scan_en]
-set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_wdata[9]_reg/CLK}] -min 0 -add_delay [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.line_real[3][10]_reg/CLK}] -max 5000 [get_ports scan_en]
+set_input_delay -clock clk -reference_pin [get_pins {u_ifft.g_stage[0].u_stage.line_real[3][10]_reg/CLK}] -min 0 [get_ports scan_en]
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[4]_reg/CLK}] -max 5000 -add_delay [get_ports scan_en]
+set_input_delay -clock pclk -reference_pin [get_pins {u_apb.req_addr[4]_reg/CLK}] -min 0 -add_delay [get_ports scan_en]
 
 # apb crossing
 set apb_request [get_cells {u_apb.req*_reg}]
