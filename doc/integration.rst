@@ -5,17 +5,20 @@ mld integration notes
 instances, one per polarization, each fed by its own azimuth compressor on its west
 side and feeding the output formatter across a channel on its east side. Ports,
 registers and their behaviour are specified in ``doc/interface.rst``. The figures
-below are those of run 29, the sign-off of release 1.3 (``runs/r28_r29_release13.rst``).
+below are those of run 31, the sign-off of release 1.4 (``runs/r30_r31_clock_slew.rst``).
 
 Changes since release 1.1
 -------------------------
 
 Ports, pins, outline, clocks and timing budgets are those of release 1.1. Release 1.2
 changed the register interface, and release 1.3 mends four faults of release 1.2 in a
-new layout of the same outline.
+new layout of the same outline. Release 1.4 is release 1.3's RTL in a new layout of the
+same outline and pins, whose clock trunk has one more repeater (7.7 ps more insertion
+delay at SS); its timing models and constraint views are new, its abstract is
+unchanged.
 
-- ``ID`` reads 0x4D4C4402 in releases 1.2 and 1.3 (1.1: 0x4D4C4401). Software that
-  needs ``SATURATED`` checks it. The ID does not tell 1.3 from 1.2.
+- ``ID`` reads 0x4D4C4402 in releases 1.2, 1.3 and 1.4 (1.1: 0x4D4C4401). Software that
+  needs ``SATURATED`` checks it. The ID does not tell 1.4 or 1.3 from 1.2.
 - ``STATUS[4]`` is ``SATURATED``, read and write 1 to clear: a tap of a swath saturated
   at the resampler's input, or the output clamp took a pixel (``doc/interface.rst``,
   Saturation status). On 1.1 the bit reads 0 and a write to it does nothing.
@@ -98,8 +101,8 @@ Clocks and resets
 The insertion delay of ``clk`` from the pin to the block's sinks is limited to
 350 ps and its skew to 80 ps, so that the block balances with the azimuth compressor
 and the output formatter. Measured with ``make clock-report`` on the final database
-and the sign-off extraction of run 29 (late arrival with the 5% derate, over 9,035
-registers and the 9 macro clock pins):
+and the sign-off extraction of run 31, release 1.4 (late arrival with the 5% derate,
+over 9,035 registers and the 9 macro clock pins):
 
 .. list-table::
    :header-rows: 1
@@ -108,11 +111,11 @@ registers and the 9 macro clock pins):
      - insertion delay
      - skew
    * - SS
-     - 280.1 ps
-     - 73.4 ps
+     - 287.8 ps
+     - 72.1 ps
    * - FF
-     - 192.6 ps
-     - 50.6 ps
+     - 195.2 ps
+     - 49.3 ps
 
 Both resets are synchronous and active low, so both clocks must run while a reset is
 asserted. At power-up ``presetn`` must be asserted before or together with ``rst_n``
@@ -152,8 +155,8 @@ Budgets count from the mean clock arrival at the block's registers.
 
 In the handed-off constraints every budget is counted from the clock pin of one named
 register, the one nearest the mean arrival at both SS and FF (``-reference_pin``).
-In run 29 they are ``u_regs.window_select_q[31]_reg`` for ``clk`` and
-``u_apb.req_wdata[9]_reg`` for ``pclk``. The constraints therefore
+In run 31 they are ``u_ifft.g_stage[0].u_stage.line_real[3][10]_reg`` for ``clk`` and
+``u_apb.req_addr[4]_reg`` for ``pclk``. The constraints therefore
 hold for the block's netlist and parasitics as handed off, and must be written again
 by ``make views`` after any change of the layout.
 
@@ -255,7 +258,7 @@ worst slack to the sign-off's within 1 ps. It also reads the abstract with the k
 technology LEF, checks its pins, directions and bus widths against both timing models,
 checks that obstructions and pins cover the whole outline on M1 to M9, and checks that
 both models declare ``VDD`` and ``VSS`` as supply pins on the voltage of the kit's
-libraries of their corner. On run 29's database:
+libraries of their corner. On run 31's database:
 
 .. list-table::
    :header-rows: 1
@@ -264,14 +267,16 @@ libraries of their corner. On run 29's database:
      - views read by OpenSTA
      - sign-off
    * - worst setup slack, ``func``, SS
-     - 3.774 ps
-     - 3.774 ps
+     - 5.897 ps
+     - 5.897 ps
    * - worst hold slack, ``func``, FF
-     - 9.729 ps
-     - 9.729 ps
+     - 8.156 ps
+     - 8.156 ps
 
 The two reads agree to within 0.001 ps, because the handed-off parasitics are the same
-extraction as the sign-off's and both worst paths run between registers. The reference
+extraction as the sign-off's and both worst paths lie inside the block: setup between
+registers, hold from a register into corner-turn bank 1's address pin, so the hold
+figure rests on the SRAM's typical-only view and is an estimate. The reference
 registers of the handed-off constraints may differ from those the sign-off chooses at
 each corner, but both lie next to the mean arrival (the handed-off ones within 0.1 ps of
 it in run 19, the last run that measured it), so paths from and to the ports would move

@@ -1,6 +1,105 @@
 mld releases
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 of ``mld`` is release 1.3's RTL in a new layout of the same outline, whose
+clock trunk has a repeater on the wire from the clock pin to the centre. Run 31 built it
+on the working build from the stage inputs of ``55512f2``, and ``make signoff`` on that
+build at ``55512f2`` rebuilt no stage and ended ``SIGNOFF PASS mld: 30 passed; not
+applicable: frozen, antenna, levels, record``, with the lock compared and every project
+check passing (``runs/r30_r31_clock_slew.rst``).
+
+The change
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - fault of release 1.3
+     - release 1.4
+     - check
+   * - ``clock_trunk/A`` reads 61.3 ps of slew at SS in both modes (58.7 ps at FF), over
+       the SDCs' 60 ps clock-path limit (``mld:electrical:slew/func/SS`` and
+       ``mld:electrical:slew/shift/SS``): the root buffer at the clock pin drove the
+       145 um to the centre buffer alone. The sign-off command passed it.
+     - A repeater every 100 um on that wire (``CLOCK_TRUNK_SPACING``); the pin reads
+       24.1 ps at SS, and the worst of the 10,986 clock-path pins 57.5 ps.
+     - ``make clock-report`` fails on any input pin of the ``clk`` and ``pclk``
+       networks over 60 ps on the sign-off's extraction; on release 1.3's layout
+       (run 30) it fails at ``clock_trunk/A``.
+
+The RTL, the bench and the identifier (0x4D4C4402) are release 1.3's.
+
+Layout
+~~~~~~
+
+A new layout of the same outline and pins, with one clock buffer more: the tree and the
+stages after it ran again from release 1.3's placed database, which is unchanged. The abstract
+``views/mld.lef`` is byte for byte release 1.3's; the timing models and constraint
+views are new. No mask is shared with release 1.3.
+
+Figures of run 31
+~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - target
+     - limit
+     - run 31 (1.4)
+     - run 29 (1.3)
+   * - core clock at SS, 0.63 V, 100 C, 5% OCV, 27 ps setup uncertainty
+     - 1.125 GHz
+     - met, worst setup +5.9 ps
+     - +3.8 ps
+   * - hold at FF, SS and TT, 10 ps uncertainty
+     - not negative
+     - +8.2 ps worst over both modes, into an SRAM's address pin (estimate)
+     - +9.7 ps
+   * - clock-path slew, every pin of ``clk`` and ``pclk``
+     - at most 60 ps
+     - 57.5 ps at SS, 55.6 ps at FF
+     - 61.3 ps at SS (missed)
+   * - insertion delay of ``clk``
+     - at most 350 ps
+     - 287.8 ps at SS, 195.2 ps at FF
+     - 280.1 and 192.6 ps
+   * - skew of ``clk``, macros included
+     - at most 80 ps
+     - 72.1 ps at SS, 49.3 ps at FF
+     - 73.4 and 50.6 ps
+   * - stream port registers from the mean arrival
+     - 30 ps
+     - -18.9 to +12.3 ps at SS
+     - -18.8 to +12.3 ps
+   * - accumulate loop setup at SS
+     - not negative
+     - +14.8 ps (estimate)
+     - +15.4 ps
+   * - SLVT share
+     - at most 35%
+     - 3.9%
+     - 3.8%
+   * - static IR drop
+     - at most 3% a rail
+     - 2.29% ``VDD``, 1.64% ``VSS`` (estimate)
+     - 2.29% and 1.65%
+   * - spare cell reach
+     - at most 30 um
+     - 25.9 um, 34 groups, 510 free gates and 68 free flip-flops
+     - 25.9 um
+   * - DRC, LVS
+     - no class of error beyond a stock block's
+     - pass
+     - pass
+
+Known limits of this release: the sign-off's DRC read 62 of the die's 308 windows; the
+SRAM-based figures are estimates; ``make eco-fails`` and the spare trial were not run
+on this layout; no clean clone rebuilt its final database; the worst clock-path pin is
+2.5 ps under the limit at SS.
+
 Release 1.3
 -----------
 
@@ -115,7 +214,10 @@ Figures of run 29
 
 Known limits of this release: the sign-off's DRC read 62 of the die's 308 windows; the
 SRAM-based figures are estimates; ``make eco-fails`` and the spare trial were not run
-on this layout.
+on this layout. Its layout misses the SDCs' 60 ps clock-path slew limit at one pin,
+``clock_trunk/A``, 61.3 ps at SS in both modes (``mld:electrical:slew/func/SS`` and
+``mld:electrical:slew/shift/SS``), which the sign-off command passed; release 1.4
+mends it (``runs/r30_r31_clock_slew.rst``, run 30).
 
 Release 1.2
 -----------

@@ -6,7 +6,7 @@ SS with the 5% derates, the 10% macro derate and 27 ps of setup uncertainty, on
 placement parasitics with ideal clocks. Hold, overflow and DRC are not judged before
 the clock tree and routing. The RTL of runs 1 to 27 is that of commit ``9aa8308``
 (release 1.2's change in runs 22 to 26 is a metal-only change on that layout); runs 28
-and 29 take the mended RTL of release 1.3. Runs 1 to 6 used working copies of the
+to 31 take the mended RTL of release 1.3. Runs 1 to 6 used working copies of the
 synthesis script and settings, which the records describe; run 7 is the committed flow.
 
 .. list-table::
@@ -459,11 +459,37 @@ clock pins.
      - 280 / 193
      - 73 / 51
      - 16,982
+   * - 30
+     - release 1.3 rebuilt in a worktree of ``4a7c56f`` from run 31's placed database,
+       ``make final``, then ``signoff run --only parasitics,electrical,clocks`` and
+       ``make clock-report`` (``r30_r31_clock_slew.rst``)
+     - final database, MD5 equal to release 1.3's; ``make clock-report`` fails at
+       ``clock_trunk/A`` (61.3 ps at SS)
+     - +3.8 (flow)
+     - 0
+     - +9.7 (flow)
+     - 0
+     - 0
+     - 280 / 193
+     - 73 / 51
+     - 16,982
+   * - 31
+     - a repeater on the trunk's root wire at ``55512f2``: ``make place`` from an empty
+       folder, ``make final``, views, then ``make signoff`` (``r30_r31_clock_slew.rst``)
+     - sign-off, PASS
+     - +5.9
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 288 / 195
+     - 72 / 49
+     - 16,983
 
 Runs 12 to 21 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); the figures of runs 17, 19 and 21 on the sign-off
 SPEF are in their records. The timing of the trial runs is the spare ECO stage's own,
-on its extraction. Runs 23, 25, 26 and 29 report the clock figures of ``make clock-report`` on
+on its extraction. Runs 23, 25, 26, 29, 30 and 31 report the clock figures of ``make clock-report`` on
 the sign-off's SPEF (late arrival with the 5% derate), as the release records do; the
 flow's own logs were not read for them. Run 24's base stages wrote no figure that was
 read; its record gives the base check.
@@ -495,8 +521,8 @@ Records of the runs that decided something:
   ``make signoff`` and ``--release``
 * ``r21_signoff_excerpt.txt``: the sign-off command's output of run 21 and of the
   spare trial
-* ``signoff.csv``: run 29's figures (release 1.3), written by ``make signoff``
-  (``signoff run signoff/mld.toml --record``); those of runs 21 and 26 are in their
+* ``signoff.csv``: run 31's figures (release 1.4), written by ``make signoff``
+  (``signoff run signoff/mld.toml --record``); those of runs 21, 26 and 29 are in their
   records and in the history of this file
 * ``layout.png``: run 21's routed layout with the spare groups marked, made by
   ``make picture``
@@ -515,6 +541,11 @@ Records of the runs that decided something:
   in a full run: the outline that moved in run 28 and its fix, run 29's stages, the
   clean clone's MD5 sum, ``make signoff`` and ``--release``
 * ``layout_1.3.png``: run 29's routed layout with the spare groups marked, made by
+  ``make picture``
+* ``r30_r31_clock_slew.rst``, ``r31_signoff_excerpt.txt``: the clock-path slew miss of
+  release 1.3 seen on its rebuilt layout (run 30), its cause and fix, and release 1.4's
+  full run and ``make signoff`` (run 31)
+* ``layout_1.4.png``: run 31's routed layout with the spare groups marked, made by
   ``make picture``
 
 Run 16 was judged by ``signoff run --only slack,electrical,clocks,routing,gatesim`` on
