@@ -4,12 +4,15 @@ mld releases
 Release 1.4
 -----------
 
-Release 1.4 of ``mld`` is release 1.3's RTL in a new layout of the same outline, whose
-clock trunk has a repeater on the wire from the clock pin to the centre. Run 31 built it
-on the working build from the stage inputs of ``55512f2``, and ``make signoff`` on that
-build at ``55512f2`` rebuilt no stage and ended ``SIGNOFF PASS mld: 30 passed; not
-applicable: frozen, antenna, levels, record``, with the lock compared and every project
-check passing (``runs/r30_r31_clock_slew.rst``).
+Release 1.4 of ``mld`` is commit ``01ca3eb``: release 1.3's RTL in a new layout of the
+same outline, whose clock trunk has a repeater on the wire from the clock pin to the
+centre. Run 31 built it on the working build from the stage inputs of ``55512f2``, and
+``make signoff`` on that build at ``55512f2`` rebuilt no stage and ended ``SIGNOFF PASS
+mld: 30 passed; not applicable: frozen, antenna, levels, record``, with the lock
+compared and every project check passing. ``01ca3eb`` commits the figures it recorded,
+and ``signoff run signoff/mld.toml --release`` on the same build at ``01ca3eb`` ended
+``SIGNOFF PASS mld: 31 passed; not applicable: frozen, antenna, levels``, with record
+18 of 18 (``runs/r30_r31_clock_slew.rst``).
 
 The change
 ~~~~~~~~~~

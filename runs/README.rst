@@ -475,8 +475,9 @@ clock pins.
      - 16,982
    * - 31
      - a repeater on the trunk's root wire at ``55512f2``: ``make place`` from an empty
-       folder, ``make final``, views, then ``make signoff`` (``r30_r31_clock_slew.rst``)
-     - sign-off, PASS
+       folder, ``make final``, views, then ``make signoff``, and ``--release`` on the
+       same build at ``01ca3eb`` (``r30_r31_clock_slew.rst``)
+     - sign-off, PASS; ``--release`` PASS
      - +5.9
      - 0
      - +8.2

@@ -152,3 +152,12 @@ sign-off (8.156 ps hold at FF).
 
 A CI rehearsal of ``55512f2`` (clean clone, ``.ci/run``, empty ``HOME``, 4 threads)
 passed in 869 s.
+
+The figures that it wrote into ``runs/signoff.csv`` were committed as ``01ca3eb``, with
+the records, the layout picture and the documents. ``signoff run signoff/mld.toml
+--release --out build/signoff-release -j 8`` then ran on the same build at ``01ca3eb``,
+06:11 to 06:47, and ended::
+
+    SIGNOFF PASS mld: 31 passed; not applicable: frozen, antenna, levels
+
+with ``record`` 18 of 18 and ``lock`` 2 of 2.

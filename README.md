@@ -20,17 +20,20 @@ macro at the northeast corner. Release 1.1's picture is `runs/layout.png`, relea
 
 ## Status
 
-Release 1.4 is release 1.3's RTL in a new layout whose clock trunk has a repeater on
-the wire from the clock pin to the centre (`doc/release.rst`, run 31,
-`runs/r30_r31_clock_slew.rst`). Release 1.3's layout breaks the SDCs' 60 ps clock-path
-slew limit at one pin, `clock_trunk/A`, 61.3 ps at SS in both modes, which the sign-off
-command did not report (Known weaknesses); in release 1.4 that pin reads 24.1 ps and the
-worst clock-path pin 57.5 ps. Its stage inputs are those of `55512f2`. `make signoff`
-on the working build at `55512f2` rebuilt no stage and ended `SIGNOFF PASS mld: 30
-passed` with the lock compared and every project check passing, `make clock-report`'s
-new clock-path slew among them. The figures below are run 31's (`runs/signoff.csv`),
-from that run; the commit that records them is release 1.4's candidate, and
-`signoff run signoff/mld.toml --release` has not yet run on it.
+Release 1.4 is commit `01ca3eb`, and it is **signed off** (`doc/release.rst`, run 31,
+`runs/r30_r31_clock_slew.rst`). It is release 1.3's RTL in a new layout whose clock
+trunk has a repeater on the wire from the clock pin to the centre. Release 1.3's layout
+breaks the SDCs' 60 ps clock-path slew limit at one pin, `clock_trunk/A`, 61.3 ps at SS
+in both modes, which the sign-off command did not report (Known weaknesses); in release
+1.4 that pin reads 24.1 ps and the worst clock-path pin 57.5 ps. Its stage inputs are
+those of `55512f2`. `make signoff` on the working build at `55512f2` rebuilt no stage
+and ended `SIGNOFF PASS mld: 30 passed` with the lock compared and every project check
+passing, `make clock-report`'s clock-path slew among them, and wrote the figures that
+`01ca3eb` commits; `signoff run signoff/mld.toml --release` on the same build at
+`01ca3eb` ended `SIGNOFF PASS mld: 31 passed; not applicable: frozen, antenna, levels`,
+lock 2 of 2 and record 18 of 18. The figures below are run 31's (`runs/signoff.csv`).
+The commits after `01ca3eb` add records and documents, which no stage, `make ci` or
+`make signoff` reads.
 
 Release 1.3 is commit `d8e6ad4` (run 29, `runs/r28_r29_release13.rst`), signed off by
 the sign-off command, with the clock-path slew miss above. Releases 1.1 (`62876ea`,
@@ -45,7 +48,7 @@ block; there is no level above it in this repository.
 
 | target | limit | release 1.4, run 31 at `55512f2` | release 1.3, run 29 at `d8e6ad4` |
 |---|---|---|---|
-| sign-off command, both modes | `SIGNOFF PASS` | PASS, 30 checks with `signoff/mld.toml` (lock 2 of 2 among them) | PASS, 30 checks, and PASS with `--release` on the same build (31 checks, record 18 of 18 among them) |
+| sign-off command, both modes | `SIGNOFF PASS` | PASS, 30 checks with `signoff/mld.toml` (lock 2 of 2 among them), and PASS with `--release` on the same build (31 checks, lock 2 of 2 and record 18 of 18 among them) | PASS, 30 checks, and PASS with `--release` on the same build (31 checks, record 18 of 18 among them) |
 | bench on RTL and both netlists | all runs pass | 16 of 16 on the RTL, 24 of 24 on its two netlists | same |
 | sustained line rate (`bench_line_cycles`) | at most 272 cycles | 256 | 256 |
 | coverage, mutants | 90% lines and branches; 85% and 70% caught | 99.8% lines, 99.7% branches; 93.3% and 90.0% caught, survivors 3, 8, 102 and 103 (Known weaknesses) | same |
@@ -218,8 +221,7 @@ What was not done or rests on estimates:
   mends it (24.1 ps); `make clock-report` stands in for the tree's own pins at SS and FF,
   but not at TT, where no project check reads them.
 - The flow's stages print the clock pins over 60 ps on their own extraction but do not
-  stop on them (release 1.3's final log listed `clock_trunk/A` at 61.3 ps); only `make
-  clock-report`, in `make signoff`, fails on one.
+  stop on them; only `make clock-report`, in `make signoff`, fails on one.
 - Release 1.4's worst clock-path pin is a register clock pin of the IFFT's stage 4, at
   57.5 ps at SS, 2.5 ps under the limit.
 - The ECO's retry after a pin without an access point (DRT-1231) has not run on any
