@@ -15,9 +15,9 @@ export CLOCK_TRUNK_BUFFER ?= BUFx16f_ASAP7_75t_SL
 # routing, and an x24 buffer there still 69 ps at global route, so its two halves get a
 # buffer each
 export CLOCK_TRUNK_LEVELS ?= 0 1 2
-# the root buffer at the clock pin drove the 145 um to the centre buffer alone, whose input
-# then saw 61.3 ps of slew at SS on the sign-off extraction, so the wire gets a repeater
-# every 100 um
+# the 145 um of minimum-width wire from the clock pin to the centre buffer take a repeater,
+# which keeps that buffer's input under the 60 ps clock-path limit at SS; one buffer alone
+# leaves it just over
 export CLOCK_TRUNK_SPACING ?= 100
 export CLOCK_TRUNK_LAYERS ?= M6-M7
 export CLOCK_GATE_MIN_SINKS ?= 8

@@ -486,6 +486,18 @@ clock pins.
      - 288 / 195
      - 72 / 49
      - 16,983
+   * - 32
+     - run 31's stage inputs with the comment of ``flow/backend.mk`` reworded, in a
+       worktree, ``make final`` from run 31's placed database (``r30_r31_clock_slew.rst``)
+     - final database, MD5 equal to run 31's
+     - +5.9 (flow)
+     - 0
+     - +8.2 (flow)
+     - 0
+     - 0
+     - not judged
+     - not judged
+     - 16,983
 
 Runs 12 to 21 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); the figures of runs 17, 19 and 21 on the sign-off
@@ -544,8 +556,8 @@ Records of the runs that decided something:
 * ``layout_1.3.png``: run 29's routed layout with the spare groups marked, made by
   ``make picture``
 * ``r30_r31_clock_slew.rst``, ``r31_signoff_excerpt.txt``: the clock-path slew miss of
-  release 1.3 seen on its rebuilt layout (run 30), its cause and fix, and release 1.4's
-  full run and ``make signoff`` (run 31)
+  release 1.3 seen on its rebuilt layout (run 30), its cause and fix, release 1.4's
+  full run and ``make signoff`` (run 31), and the rebuild after a comment change (run 32)
 * ``layout_1.4.png``: run 31's routed layout with the spare groups marked, made by
   ``make picture``
 

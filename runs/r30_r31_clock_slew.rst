@@ -57,7 +57,7 @@ Run 31: the full run and its sign-off
 -------------------------------------
 
 ``make place`` on the working build at 8 threads from an empty folder, 04:02 to 04:11,
-then ``make final``, 04:12 to 05:17, beside run 30, which started from a copy of the
+then ``make final``, 04:12 to 05:05, beside run 30, which started from a copy of the
 same placed database (the stages up to placement read nothing that changed):
 
 .. list-table::
@@ -99,7 +99,7 @@ of the two timing models, and both constraint views), and the run was stopped th
 ``make views-commit`` followed; the abstract is byte for byte the previous one, so the
 pin table stands.
 
-``make signoff`` at ``55512f2`` on that build, 05:27 to 06:08, rebuilt no stage and
+``make signoff`` at ``55512f2`` on that build, 05:22 to 06:07, rebuilt no stage and
 ended ``SIGNOFF PASS mld: 30 passed; not applicable: frozen, antenna, levels, record``
 with the lock compared and every project check passing (``r31_signoff_excerpt.txt``).
 The project's clock report on the sign-off extraction:
@@ -156,8 +156,20 @@ passed in 869 s.
 The figures that it wrote into ``runs/signoff.csv`` were committed as ``01ca3eb``, with
 the records, the layout picture and the documents. ``signoff run signoff/mld.toml
 --release --out build/signoff-release -j 8`` then ran on the same build at ``01ca3eb``,
-06:11 to 06:47, and ended::
+06:11 to 06:45, and ended::
 
     SIGNOFF PASS mld: 31 passed; not applicable: frozen, antenna, levels
 
 with ``record`` 18 of 18 and ``lock`` 2 of 2.
+
+Run 32: the trunk's comment
+---------------------------
+
+After ``01ca3eb`` the comment on ``CLOCK_TRUNK_SPACING`` in ``flow/backend.mk`` was
+reworded to state the setting's reason rather than release 1.3's reading. The file is
+an input of the tree stage and every stage after it, so a worktree of ``01ca3eb`` with
+that file ran ``make final`` at 8 threads, 06:12 to 07:02, from copies of run 31's
+synthesis, floorplan, grid and placement; every stage from the tree on ran again. Its
+final database and netlist have run 31's MD5 sums (``81c93af2c9f6455fcfa6020ce22143e7``
+and ``68f03bddbbb88275dcccf12c69cb3a2b``), so release 1.4's sign-off stands for the
+changed file. No sign-off ran on run 32's build.

@@ -33,7 +33,9 @@ passing, `make clock-report`'s clock-path slew among them, and wrote the figures
 `01ca3eb` ended `SIGNOFF PASS mld: 31 passed; not applicable: frozen, antenna, levels`,
 lock 2 of 2 and record 18 of 18. The figures below are run 31's (`runs/signoff.csv`).
 The commits after `01ca3eb` add records and documents, which no stage, `make ci` or
-`make signoff` reads.
+`make signoff` reads, and reword a comment in `flow/backend.mk`, an input of the tree
+stage and those after it; a rebuild with it (run 32) gave run 31's final database, MD5
+sum equal.
 
 Release 1.3 is commit `d8e6ad4` (run 29, `runs/r28_r29_release13.rst`), signed off by
 the sign-off command, with the clock-path slew miss above. Releases 1.1 (`62876ea`,
@@ -216,7 +218,7 @@ What was not done or rests on estimates:
   slew limit at one pin: `mld:electrical:slew/func/SS` and
   `mld:electrical:slew/shift/SS`, `clock_trunk/A` at 61.3 ps (58.7 ps at FF), where the
   root buffer drove the 145 um to the centre buffer alone. The sign-off command passed
-  it, since its `electrical` check held every pin to the 320 ps data limit and its
+  it, since its `electrical` check holds every pin to the 320 ps data limit and its
   `clocks` check holds only the register clock pins to 60 ps, at typical. Release 1.4
   mends it (24.1 ps); `make clock-report` stands in for the tree's own pins at SS and FF,
   but not at TT, where no project check reads them.
