@@ -489,7 +489,7 @@ clock pins.
    * - 32
      - run 31's stage inputs with the comment of ``flow/backend.mk`` reworded, in a
        worktree, ``make final`` from run 31's placed database (``r30_r31_clock_slew.rst``)
-     - final database, MD5 equal to run 31's
+     - final database, MD5 equal to run 31's; ``make signoff`` at ``84f6b07`` PASS
      - +5.9 (flow)
      - 0
      - +8.2 (flow)

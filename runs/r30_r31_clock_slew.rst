@@ -172,4 +172,11 @@ that file ran ``make final`` at 8 threads, 06:12 to 07:02, from copies of run 31
 synthesis, floorplan, grid and placement; every stage from the tree on ran again. Its
 final database and netlist have run 31's MD5 sums (``81c93af2c9f6455fcfa6020ce22143e7``
 and ``68f03bddbbb88275dcccf12c69cb3a2b``), so release 1.4's sign-off stands for the
-changed file. No sign-off ran on run 32's build.
+changed file. The worktree, brought to ``84f6b07`` (which commits that file), then ran
+``make signoff`` on run 32's build, 07:08 to 07:48: no stage was rebuilt, the sign-off
+command ended ``SIGNOFF PASS mld: 30 passed; not applicable: frozen, antenna, levels,
+record`` with ``rebuilt`` 5 of 5 (the views it built equal the committed ones) and the
+lock compared, every project check passed with the figures of run 31 (clock-path slew
+57.5 ps at SS), and the ``runs/signoff.csv`` it wrote equals the committed one. A CI
+rehearsal of ``84f6b07`` (clean clone, ``.ci/run``, empty ``HOME``, 4 threads) passed
+in 702 s.

@@ -35,7 +35,7 @@ lock 2 of 2 and record 18 of 18. The figures below are run 31's (`runs/signoff.c
 The commits after `01ca3eb` add records and documents, which no stage, `make ci` or
 `make signoff` reads, and reword a comment in `flow/backend.mk`, an input of the tree
 stage and those after it; a rebuild with it (run 32) gave run 31's final database, MD5
-sum equal.
+sum equal, and `make signoff` on that build at `84f6b07` passed with run 31's figures.
 
 Release 1.3 is commit `d8e6ad4` (run 29, `runs/r28_r29_release13.rst`), signed off by
 the sign-off command, with the clock-path slew miss above. Releases 1.1 (`62876ea`,
