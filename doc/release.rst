@@ -41,7 +41,8 @@ Layout
 A new layout of the same outline and pins, with one clock buffer more: the tree and the
 stages after it ran again from release 1.3's placed database, which is unchanged. The abstract
 ``views/mld.lef`` is byte for byte release 1.3's; the timing models and constraint
-views are new. No mask is shared with release 1.3.
+views are new. The tree stage placed its buffers and legalized the cells again, so no
+mask was assumed to be release 1.3's, and none was compared with it.
 
 Figures of run 31
 ~~~~~~~~~~~~~~~~~
