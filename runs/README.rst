@@ -490,19 +490,19 @@ clock pins.
      - run 31's stage inputs with the comment of ``flow/backend.mk`` reworded, in a
        worktree, ``make final`` from run 31's placed database (``r30_r31_clock_slew.rst``)
      - final database, MD5 equal to run 31's; ``make signoff`` at ``84f6b07`` PASS
-     - +5.9 (flow)
+     - +5.9
      - 0
-     - +8.2 (flow)
+     - +8.2
      - 0
      - 0
-     - not judged
-     - not judged
+     - 288 / 195
+     - 72 / 49
      - 16,983
 
 Runs 12 to 21 report clock figures from the flow's own logs (the mean of early and late
 arrival on OpenROAD's extraction); the figures of runs 17, 19 and 21 on the sign-off
 SPEF are in their records. The timing of the trial runs is the spare ECO stage's own,
-on its extraction. Runs 23, 25, 26, 29, 30 and 31 report the clock figures of ``make clock-report`` on
+on its extraction. Runs 23, 25, 26 and 29 to 32 report the clock figures of ``make clock-report`` on
 the sign-off's SPEF (late arrival with the 5% derate), as the release records do; the
 flow's own logs were not read for them. Run 24's base stages wrote no figure that was
 read; its record gives the base check.

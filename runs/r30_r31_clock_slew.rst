@@ -1,9 +1,9 @@
-Runs 30 and 31: the clock trunk's input slew, release 1.4
-==========================================================
+Runs 30 to 32: the clock trunk's input slew, release 1.4
+========================================================
 
-A run of the sign-off command from a clean checkout of ``4a7c56f`` (release 1.3's
-layout) was reported to break the SDC's clock-path slew limit
-(``set_max_transition -clock_path 60``) at one pin, in both modes, at SS::
+A sign-off run from a clean checkout of ``4a7c56f`` (release 1.3's layout), not made
+on this machine, gave two items over the SDC's clock-path slew limit
+(``set_max_transition -clock_path 60``), at one pin, in both modes, at SS::
 
     mld:electrical:slew/func/SS: 1 pins over; worst clock_trunk/A 0.06134 ns (at most 0.06)
     mld:electrical:slew/shift/SS: 1 pins over; worst clock_trunk/A 0.06134 ns (at most 0.06)
